@@ -1,0 +1,72 @@
+Verification
+============
+
+The design is checked against a bit-exact reference model (``model/``) by a
+self-checking top-level testbench (``tb/``). The testbench builds the operand
+and spinor streams itself from this document and the interface specification,
+drives them with gaps and back-pressure, and compares every result word with
+the model's expected results.
+
+Test cases
+----------
+
+A test case is a folder under ``tests/cases/``, written by
+``model/gen_cases.py`` and committed with it. It holds:
+
+``header.hex``
+   One 32-bit hexadecimal word a line: ``nx``, ``ny``, ``nz``, ``nt``,
+   ``phase``, ``scale``, ``seed``, ``source`` (0 hashed data, 1 explicit data),
+   then the seven shifts of the hashed data for fields 0 to 6.
+
+``data.hex``
+   Only for ``source`` = 1. One 16-bit word a line, for every site in
+   lexicographic order (``x`` fastest), fields 0 to 6 in turn, values in index
+   order as below.
+
+``expected.hex``
+   The 64-bit result words of the run, six for every even site, in result
+   order.
+
+Site data
+---------
+
+The site index is ``site = x + nx*(y + ny*(z + nz*t))``. Every site has seven
+fields of 16-bit values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+     - values
+   * - 0 to 3
+     - link ``U_mu(site)`` for ``mu`` = 0 (x) to 3 (t)
+     - 18, index ``2*(3a+b) + part``
+   * - 4, 5
+     - clover block 0, 1 of the site, in element order (``Ainv`` for an odd
+       site, ``A`` for an even site)
+     - 36, index ``2*position + part``
+   * - 6
+     - spinor of the site (used for even sites only)
+     - 24, index ``2*component + part``
+
+``part`` is 0 for the real and 1 for the imaginary part. A packed diagonal
+element has ``A[k][k]`` as part 0 and ``A[k+1][k+1]`` as part 1.
+
+Hashed data
+-----------
+
+With ``source`` = 0 each value is made from a 32-bit hash, in unsigned 32-bit
+arithmetic that wraps:
+
+::
+
+   h = seed*0x9E3779B1 + site*0x85EBCA77 + field*0xC2B2AE3D + index*0x27D4EB2F
+   h = h ^ (h >> 15)
+   h = h * 0x2C1B3C6D
+   h = h ^ (h >> 12)
+   h = h * 0x297A2D39
+   h = h ^ (h >> 15)
+   value = (h[15:0] as a signed 16-bit number) >> shift[field]   (arithmetic)
+
+A shift of 16 gives 0 for every value of the field.
