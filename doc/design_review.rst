@@ -1,0 +1,239 @@
+Design review of Bishkek-Dslash
+===============================
+
+The plan in *Specification of Bishkek-Dslash* was reviewed against the
+requirements before design work started. The reviewers worked concrete cases
+through it and reported only faults that they could show, each with its failing
+case. The plan was then fixed, and the specification and *Interface of
+Bishkek-Dslash* carry every fix below.
+
+A finding is named DR-01 to DR-19, and tests and run records refer to it by that
+name. A serious finding would have given wrong results, a hang or a failed
+sign-off. The last column names the testbench run (``+test=NAME``), the
+sequencer model derivation (``make limits``), the sign-off check or the layout
+run that covers the finding. A covering run that does not exist yet is marked
+"not yet run".
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - With both phases in lattice order, the first even site needs odd site
+       (0,0,0,nt-1), which phase one writes last. At 4x4x4x12 phase one fills
+       all 336 slots, none is ever freed, and the run hangs.
+     - serious
+     - Phase one takes the slices in the order nt-1, 0, 1, ..., nt-2, and phase
+       two lags by ``L = 2S + 2`` rounds. Slices nt-1 and 0 stay resident and
+       the other sites use a slot ring. Slices of more than 128 sites, the
+       limit derived with the sequencer model, are refused.
+     - ``make limits``, ``+test=largest`` (with a refused slice after it), and
+       the RTL assertion that at most 336 slots are in use
+   * - DR-02
+     - The 13.5-cycle rate holds only in the middle of a run. A 4x4x8x8 run
+       gives about 17 cycles a result from its packet to its last result.
+     - serious (definition)
+     - 13.5 cycles is the steady-state rate, measured over the rounds that do
+       both phases and reported as ``FIGURE cycles_per_result``. The whole-run
+       figure is reported beside it.
+     - ``+test=workload`` and the throughput goal of the top's sign-off
+       configuration
+   * - DR-03
+     - The boundary sign reached only the lower spins. At ``phase`` = 4'b1000
+       the forward t hop of (0,0,0,3) in a 4x4x4x4 lattice kept +U h on spins
+       0 and 1.
+     - serious
+     - The sign is XORed into the inversion of all four add ports. It is never
+       applied to a 17-bit half-spinor part or a 16-bit element, whose most
+       negative values have no negation.
+     - ``+test=boundary`` (``phase`` 4'b1000 and 4'b1111)
+   * - DR-04
+     - Rounding the clover term and the hop separately before subtracting gives
+       0 where the exact difference rounds to 1 (a tie), and 16,383 against
+       24,576 when the clover term saturates.
+     - serious until defined
+     - The hop enters set B negated, and the output stage rounds the exact
+       difference once. The reference model defines the result the same way.
+     - ``+test=rounding``
+   * - DR-05
+     - The platform's simulation view of the SRAM ORs each write into the old
+       word, starts at X and drives X after a read. A reused slot reads back
+       the old word ORed with the new one.
+     - serious (verification)
+     - The project's own overwrite model of ``fakeram_256x64`` is the macro's
+       model in every simulation. ``dslash_bank`` registers the read data in
+       the cycle right after the read.
+     - ``+test=workload`` and ``+test=largest``, which reuse ring slots, and
+       the sign-off check gatesim on the netlists (not yet run)
+   * - DR-06
+     - ``scale`` at every rounding point changed the operator. With identity
+       links and clover blocks and a spinor of 1/64, scale 1 gave -0.117
+       instead of -0.492. Shifting before rounding also rounded twice (scale 1
+       and the value 2^14 + 1 gave 0 instead of 1).
+     - serious
+     - ``scale`` acts only at the phase-two output, as one rounding of the
+       exact value over 2^(14 + scale) with a sticky bit. Phase one rounds at
+       the fixed 14-bit alignment.
+     - ``+test=rounding`` (identity cases at scale 0 to 7, ties at each scale)
+   * - DR-07
+     - Steps came only with operand beats. After the last beat the last tile's
+       products stayed in its pipeline, set B was never drained, ``res_tlast``
+       never came and the next packet waited forever.
+     - serious
+     - The sequencer makes flush steps with a zero element and no beat after
+       the last beat. A run has drained once ``res_tlast`` is sent.
+     - ``+test=backtoback``
+   * - DR-08
+     - A reset in mid-round opened no clock gate. Set A kept its partial sums,
+       so the first odd result after the reset was wrong, and so were the
+       eight even sites that read it.
+     - serious
+     - Every clock gate is enabled while its local reset is asserted.
+     - ``+test=reset`` (resets during parts 1 and 4 of a round), and the
+       sign-off check gatesim from random starts (not yet run)
+   * - DR-09
+     - With a pipelined synchronous reset, ``op_tready`` stayed 1 for a cycle
+       after the input stage entered reset, ``res_tvalid`` stayed 1 for 4 to 5
+       edges, and on release the input stage left reset cycles before the
+       last tile.
+     - serious
+     - Each port interface has a reset flag that ``rst_n`` clears
+       asynchronously and that gates ``op_tready``, ``spin_tready`` and
+       ``res_tvalid`` at once. It is set only after the last stage of the
+       reset pipeline has left reset.
+     - ``+test=reset``, with an assertion that no handshake completes during
+       reset and an access in the first cycle after release
+   * - DR-10
+     - Steps reached each column at its own delay. After a one-beat input gap,
+       a scheduled read and a write from a far column met at one bank, and a
+       write never waits.
+     - serious
+     - Steps reach every column, the crossbar and the bank ports at the same
+       pipeline depth, so a stall freezes the schedule at one logical time.
+     - ``+test=gaps`` (one-beat gaps at every offset of a round on each
+       stream), and the RTL assertions of one access a bank and the 10-step
+       bound
+   * - DR-11
+     - Single feed points every 50 um were estimated at 2.7% drop at
+       1.6 W/mm2, while the SRAMs put 5.7 W/mm2 under the macros. The split of
+       2.0% at the top and 1.0% in the tile was the wrong way round.
+     - serious
+     - The split is 0.5% in the tile and 2.5% at the top. The bumps are 16 um
+       pads on a 50 um grid for each rail, feeding the M9 straps at several
+       points. The banks are spread in pairs over four columns under wider M8
+       and M9 straps.
+     - sign-off check ir at each level with the pad sources and the SRAMs at
+       4 mW (not yet run)
+   * - DR-12
+     - The tile outline was sized before the scan swap. About 5,500 flops grow
+       from 0.292 to 0.365 um2 each, so a tile sized at 60% would place at
+       about 66%, after its outline is locked.
+     - serious
+     - The outline is sized from the scan-swapped cell area, and 60% is the
+       utilization of the placed tile with its scan flops.
+     - floorplan check on the placed, scan-swapped tile (not yet run)
+   * - DR-13
+     - The banks block M1 to M4 over 42 um of the 60 um spine. At a bank
+       column about 1,150 usable tracks met 1,050 to 1,800 wires, before the
+       bank pins.
+     - serious
+     - The banks stand in four pairs over four columns, each bank has one
+       write bus and a broadcast read bus with an 8:1 mux at each column, and
+       the through-traffic is budgeted on M6 over the spine and both tile
+       rows.
+     - global route of the placed top with no overflow on M2 to M6 at the bank
+       columns (not yet run)
+   * - DR-14
+     - The skew split of 30 + 50 + 20 ps left nothing for 5% OCV. Tiles in
+       opposite halves share only the trunk to the center, and their 330 to
+       390 ps of unshared path adds up to about 40 ps. A 5,500-flop tile with
+       gated entries also needs more than 190 ps of insertion.
+     - serious
+     - Insertion is 300 ps at the top, 240 ps in the tile and 55 ps margin.
+       Skew is 15 ps at the tile pins, 30 ps in a tile, 45 ps for OCV and
+       10 ps margin, measured as the latest late less the earliest early
+       arrival with common path pessimism removed.
+     - flat clock report of the whole top at the slow and fast corners (not
+       yet run)
+   * - DR-15
+     - The spine registers hung on the tap that drives the tile clock pins, so
+       they were clocked about 160 ps before the tile registers. Paths from
+       the spine into the tiles missed hold by about 100 ps at some 3,000
+       endpoints.
+     - minor
+     - The top's registers and the banks' clock pins are balanced to the
+       arrival at the tile registers, which the tile views give.
+     - flat hold slack of the spine-to-tile paths before repair at both
+       corners, and the hold buffer count after repair (not yet run)
+
+Second reading
+--------------
+
+A second reading of the fixed plan found four more cases. All four held for the
+plan as written and are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - A bank read that is held or late stops the steps that would complete
+       it, and the engine hangs. With a lag of two slices and the +t hop
+       first, an even site needs the odd result that its own round produces.
+     - serious
+     - The +t hop comes last, the lag is ``L = 2S + 2`` rounds, and the bank
+       arbitration is defined. Reads never stall the steps. A late word is a
+       scheduling fault, flagged on ``res_tuser`` and caught by an RTL
+       assertion. The sequencer model shows no late word for every legal
+       lattice.
+     - ``make limits``, the RTL assertion, ``+test=largest`` and
+       ``+test=workload``
+   * - DR-17
+     - The port delays had no stated clock reference, while the port
+       registers are clocked up to 540 ps after the clock pin. Counted from the
+       pin, a result output would keep about 60 ps for its clock-to-output
+       path.
+     - serious
+     - The port budgets count from the mean clock arrival at the port
+       registers at each corner (``at_mean_arrival`` in the constraints), and
+       those registers are held within 30 ps of the mean.
+     - sign-off checks sdc and clocks at both corners (not yet run)
+   * - DR-18
+     - A configuration packet sent before the last operand beat of a run was
+       held until the run drained, so the beats behind it never came and the
+       run could never drain.
+     - serious
+     - A run takes exactly its computed number of operand beats, whatever
+       ``op_tuser`` says. An early packet is used as an operand beat and
+       flagged on ``res_tuser`` of the run's last beat. The next packet waits
+       until the run has drained.
+     - ``+test=backtoback``
+   * - DR-19
+     - A reset pulse shorter than the reset pipeline could reopen the ports
+       before the far tiles were reset, and a port flag released next to a
+       clock edge could go metastable.
+     - serious
+     - ``dslash_reset_sync`` stretches every assertion to at least 16 cycles
+       after release, and the port flags are set 16 cycles after that. The
+       flag's data input is held at 0 while its asynchronous clear is
+       released.
+     - ``+test=reset``, with a pulse shorter than a cycle and a pulse of one
+       cycle
+
+The review also recomputed the main figures of the plan and found them to
+hold. They are derived in *Specification of Bishkek-Dslash*, section Sizes and
+margins. The reviewers also estimated 300 ps or more to spare in every port
+budget, and found the read path to the farthest column within its cycle.
