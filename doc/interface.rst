@@ -146,8 +146,8 @@ A beat with ``op_tuser`` = 1 is a configuration packet. Its fields:
 
 A packet is also refused when the slice holds more than 128 sites
 (``nx*ny*nz > 128``), because the banks then cannot hold the odd results that
-are in use (see Bank capacity). The largest legal lattices are therefore
-4x4x8x16 and its permutations in x, y and z.
+are in use (see Bank capacity). The largest legal lattices therefore have a
+slice of 128 sites (4x4x8, 2x8x8, 2x4x16 and their permutations) and ``nt`` = 16.
 
 A legal packet starts a run. A refused packet starts no run: the engine sends
 one result beat at once with ``res_tuser`` = 1, ``res_tlast`` = 1 and
@@ -340,7 +340,8 @@ its words are ignored.
 
 Tile ``k`` takes its words on lanes ``2p`` and ``2p+1`` with ``p = k mod 2``.
 Vector ``d`` of round ``r`` is sent in the nine steps from ``start(r) + 9d - 12``
-on, and ``c`` counts these steps from 0 to 8. With ``role = d mod 3``, word
+on, and ``c`` counts these steps from 0 to 8. With ``role = d / 3`` (integer
+division, so vectors 0 to 2 have role 0, 3 to 5 role 1 and 6 to 8 role 2), word
 ``w`` of the vector is at:
 
 .. list-table::
@@ -359,9 +360,9 @@ on, and ``c`` counts these steps from 0 to 8. With ``role = d mod 3``, word
      - lane ``2p+1``, ``c = w + 3``
      - lane ``2p+1``, ``c = w + 3``
 
-The tiles of one lane pair start at least three windows of nine steps apart, so
-the (at most three) vectors that share a window have different roles and no two
-words meet on one lane. A lane that carries no word in a step is ignored. At 16
+The tiles of one lane pair start three windows of nine steps apart at 16 tiles
+and four at 12, so the (at most three) vectors that share a window are at least
+three apart in ``d``, have different roles, and no two words meet on one lane. A lane that carries no word in a step is ignored. At 16
 tiles every lane of every beat is used in the middle of a run.
 
 Result stream
@@ -429,7 +430,8 @@ two round). Of the tiles that ask for one bank, the tile whose round started
 earliest wins. A granted read reaches the tile four steps later.
 
 A tile takes neighbor ``d`` of its phase-two hop into the projector at round
-step ``141 + 9d``, and all six words must have arrived by then. A word that is
+step ``141 + 9d``, and all six words must have arrived by round step
+``140 + 9d``. A word that is
 late is a scheduling fault: the tile goes on without waiting, because the steps
 that would bring the word are the ones that wait. The sequencer model shows
 that no legal lattice has a fault, so a fault means a wrong packet check or a
@@ -444,9 +446,12 @@ Bank capacity
 In a run, the slots in use are the ``2S`` of slices ``nt-1`` and 0 plus the ring
 entries of the sites that are written and not yet read eight times. A ring
 entry lives for about ``L`` rounds, so about ``4S`` slots are in use. The
-sequencer model runs every legal lattice and finds at most 259 slots in use
-(4x4x8x16), and a scheduling fault at every slice of 256 sites. See the plan,
-section Sequencer model, for the figures.
+sequencer model runs every legal lattice at both tile counts and finds at most
+261 slots in use at 16 tiles and 260 at 12 tiles, at every slice of 128 sites
+from ``nt`` = 6 on. A slice of 256 sites leaves a ring of 80 slots and has a
+scheduling fault at every ``nt`` from 4 on. At ``nt`` = 2 all its odd sites stay
+in slots 0 to 255 and it would run, but the packet is refused all the same.
+See the Sequencer model document for the figures.
 
 Reset
 -----
@@ -539,8 +544,10 @@ command and element 0 in that step, and element ``s`` in round step ``s``.
   ``9d - 12``.
 * Bank vector ``d`` is taken at round step ``141 + 9d``. Its words arrive after
   the tile has taken bank vector ``d - 2`` and no later than round step
-  ``140 + 9d``. The tile holds two bank vectors. When ``cmd_even`` is 0 no bank
-  words come, and the tile takes none.
+  ``140 + 9d``. The tile holds two bank vectors. A round with ``cmd_even`` = 0
+  takes no bank vector, and words that arrive during it belong to the tile's
+  next round with ``cmd_even`` = 1 (its neighbors 0 and 1 can be read long
+  before that round starts).
 * The odd result (six words, ``out_odd`` = 1) leaves at round steps 152 to 157
   if ``cmd_odd`` was 1. The even result (``out_odd`` = 0) leaves at round steps
   224 to 229, which are steps 8 to 13 of the tile's next round or flush steps,
