@@ -1,0 +1,52 @@
+# Top power grid
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Put the spine's M5 straps between the pins of the tiles. The columns stand
+# a whole number of pin pitches apart, so the pins of one tile set the phase
+# for all of them.
+source $::env(HOOKS_DIR)/straps.tcl
+set block [ord::get_db_block]
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dslash_tile"} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set box [$iterm getBBox]
+        lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    break
+  }
+}
+set strap_width 0.12
+lassign [straps_between_pins $pin_xs [[$block getCoreArea] xMin] $strap_width] offset spacing pitch
+
+# Rails and M5 straps in the spine, and the M8 and M9 mesh over the whole die
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $spacing -pitch $pitch -offset $offset \
+  -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Space the cuts of the stacks and of the mesh as the rule deck asks, because
+# the default arrays break V6 spacing and the M8 to M9 via rules
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the tiles' M5 straps to the M8 mesh by via stacks
+define_pdn_grid -macro -cells dslash_tile -name tiles -voltage_domains CORE -halo 0
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+
+# Cross each bank's M4 pins with M5 straps and join those to the mesh
+define_pdn_grid -macro -cells fakeram_256x64 -name banks -voltage_domains CORE \
+  -halo 0 -grid_over_boundary
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.9
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,56 @@
+# Wider mesh over the banks
+
+# Double the M8 and M9 straps over each bank pair, because the banks draw
+# about four times the current density of the tiles through a small patch
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+
+# Take the banks two by two from the west, as they stand in pairs
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+set pairs {}
+foreach {left right} $banks {
+  lappend pairs [list [expr {[lindex $left 0] - $halo}] [expr {min([lindex $left 1], [lindex $right 1]) - $halo}] \
+    [expr {[lindex $right 2] + $halo}] [expr {max([lindex $left 3], [lindex $right 3]) + $halo}]]
+}
+
+# Add a strap of twice the width over each pair, centred on the old one
+set added 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {[$sbox isVia] || [$layer getName] ni {M8 M9}} {
+        continue
+      }
+      set x1 [$sbox xMin]
+      set y1 [$sbox yMin]
+      set x2 [$sbox xMax]
+      set y2 [$sbox yMax]
+      foreach pair $pairs {
+        lassign $pair px1 py1 px2 py2
+        if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} {
+          continue
+        }
+        if {[$layer getName] eq "M8"} {
+          set width [expr {$y2 - $y1}]
+          odb::dbSBox_create $swire $layer [expr {max($x1, $px1)}] [expr {$y1 - $width / 2}] \
+            [expr {min($x2, $px2)}] [expr {$y2 + $width / 2}] STRIPE
+        } else {
+          set width [expr {$x2 - $x1}]
+          odb::dbSBox_create $swire $layer [expr {$x1 - $width / 2}] [expr {max($y1, $py1)}] \
+            [expr {$x2 + $width / 2}] [expr {min($y2, $py2)}] STRIPE
+        }
+        incr added
+      }
+    }
+  }
+}
+utl::info FLW 940 "Widened $added M8 and M9 strap pieces over [llength $pairs] bank pairs."

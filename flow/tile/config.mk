@@ -1,0 +1,41 @@
+# Compute tile
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../platform.mk
+
+export DESIGN_NAME = dslash_tile
+export DESIGN_NICKNAME = dslash_tile
+
+# Outline
+# The core is sized in the floorplan hook from the cell area after the scan
+# swap, so the placed tile with its scan flops lands at this utilization.
+# Taps, buffers and the timing repair of placement add about 3.5% to that
+# area.
+export OUTLINE_UTILIZATION = 60
+export OUTLINE_GROWTH = 3.5
+export OUTLINE_MARGIN = 1.08
+
+# Layers
+export MAX_ROUTING_LAYER = M5
+
+# Pins
+export PIN_LAYER = M5
+export PIN_ORDER_WEST = scan_in* scan_out* scan_en test_mode rst_n elem_* cmd_* spw_*
+export PIN_ORDER_EAST = bkw_* out_*
+
+# Power grid
+export PDN_TCL = $(HOOKS_DIR)/tile_pdn.tcl
+# Put a VDD and VSS pair of M5 straps in every 20th gap between tile pins
+export STRAP_PITCH_PINS = 20
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LIMIT = 1500
+
+# Stage hooks
+export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/tile_outline.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/tile_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68

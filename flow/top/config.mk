@@ -1,0 +1,54 @@
+# Top with the tiles and banks
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../platform.mk
+
+export DESIGN_NAME = dslash_top
+export DESIGN_NICKNAME = dslash_top
+
+# Macros
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/dslash_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/dslash_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/dslash_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/dslash_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Outline
+export SPINE_HEIGHT = 59.94
+export TILE_CHANNEL = 2.16
+export DIE_MARGIN = 4.32
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# Layers
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export PIN_LAYERS = M4 M6
+export PIN_WEST_SOUTH = op_*
+export PIN_WEST_NORTH = spin_* rst_n scan_en test_mode scan_in* scan_out*
+export PIN_EAST = res_*
+export SCAN_PIN_LAYER = M7
+
+# Power grid
+export PDN_TCL = $(HOOKS_DIR)/top_pdn.tcl
+# Put a VDD and VSS pair of M5 straps in every 20th gap between tile pins
+export STRAP_PITCH_PINS = 20
+export POST_PDN_TCL = $(HOOKS_DIR)/top_widen_straps.tcl
+
+# Scan
+# The plan bounds only the tile's chains. The top's four chains take all of
+# its own flops, about 3,500 each at the first synthesis.
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LIMIT = 4000
+
+# Stage hooks
+export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/top_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
+
+# Placement
+# Pack the spine logic closer than its 37% of the free rows would spread it,
+# which keeps the control paths across the spine short
+export PLACE_DENSITY = 0.60
