@@ -10,7 +10,7 @@ module dslash_accumulator (
     input  logic [3:0][33:0]       port_im,
     input  logic [3:0]             port_carry_re,
     input  logic [3:0]             port_carry_im,
-    input  logic [3:0][3:0][11:0]  port_read,
+    input  logic [3:0][1:0][11:0]  port_read,
     input  logic [3:0][11:0]       port_write,
 
     input  logic                   clear_valid,
@@ -29,15 +29,13 @@ module dslash_accumulator (
     for (genvar p = 0; p < 4; p++) begin : g_port
         localparam int BASE = 6 * (p / 2);
 
-        // Read the selected entry, each 20-bit half part with its own select copy
+        // Read the selected entry, each part with its own select copy
         always_comb begin
             read_re[p] = '0;
             read_im[p] = '0;
             for (int k = 0; k < 12; k++) begin
-                read_re[p][19:0] = read_re[p][19:0] | ({20{port_read[p][0][k]}} & entries[k/6][BASE + k%6][19:0]);
-                read_re[p][39:20] = read_re[p][39:20] | ({20{port_read[p][1][k]}} & entries[k/6][BASE + k%6][39:20]);
-                read_im[p][19:0] = read_im[p][19:0] | ({20{port_read[p][2][k]}} & entries[k/6][BASE + k%6][59:40]);
-                read_im[p][39:20] = read_im[p][39:20] | ({20{port_read[p][3][k]}} & entries[k/6][BASE + k%6][79:60]);
+                read_re[p] = read_re[p] | ({40{port_read[p][0][k]}} & entries[k/6][BASE + k%6][39:0]);
+                read_im[p] = read_im[p] | ({40{port_read[p][1][k]}} & entries[k/6][BASE + k%6][79:40]);
             end
         end
 

@@ -27,13 +27,13 @@ module dslash_lane (
     output logic [33:0]       upper_re,
     output logic [33:0]       upper_im,
     output logic              upper_carry,
-    output logic [3:0][11:0]  upper_read_select,
+    output logic [1:0][11:0]  upper_read_select,
     output logic [11:0]       upper_write_select,
     output logic [33:0]       lower_re,
     output logic [33:0]       lower_im,
     output logic              lower_carry_re,
     output logic              lower_carry_im,
-    output logic [3:0][11:0]  lower_read_select,
+    output logic [1:0][11:0]  lower_read_select,
     output logic [11:0]       lower_write_select
 );
 
@@ -313,7 +313,7 @@ module dslash_lane (
         assign lower_onehot[k] = port_lower_write & (lower_entry == 4'(k));
     end
 
-    // Keep a read select copy for each 20-bit half part and one for the write, to hold the load on each low
+    // Keep a read select copy for each part and one for the write, to hold the load on each low
     always_ff @(posedge stage_clk_port) begin
         if (reset) begin
             upper_read_select <= '0;
@@ -321,9 +321,9 @@ module dslash_lane (
             lower_read_select <= '0;
             lower_write_select <= '0;
         end else begin
-            upper_read_select <= {4{upper_onehot}};
+            upper_read_select <= {2{upper_onehot}};
             upper_write_select <= upper_onehot;
-            lower_read_select <= {4{lower_onehot}};
+            lower_read_select <= {2{lower_onehot}};
             lower_write_select <= lower_onehot;
         end
     end

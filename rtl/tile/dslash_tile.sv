@@ -230,7 +230,7 @@ module dslash_tile (
     logic [3:0][33:0]      port_im;
     logic [3:0]            port_carry_re;
     logic [3:0]            port_carry_im;
-    logic [3:0][3:0][11:0] port_read;
+    logic [3:0][1:0][11:0] port_read;
     logic [3:0][11:0]      port_write;
 
     for (genvar s = 0; s < 2; s++) begin : g_lane
