@@ -151,7 +151,7 @@ slice of 128 sites (4x4x8, 2x8x8, 2x4x16 and their permutations) and ``nt`` = 16
 
 A legal packet starts a run. A refused packet starts no run: the engine sends
 one result beat at once with ``res_tuser`` = 1, ``res_tlast`` = 1 and
-``res_tdata`` = 0, and stays idle. You must then send no operand or spinor
+``res_tdata`` = 0, and is idle again once that beat has been sent. You must then send no operand or spinor
 beats for the refused run.
 
 Lattice and site order
@@ -472,8 +472,10 @@ Ports of dslash_tile
 --------------------
 
 The tile is hardened once and placed ``NUM_TILES`` times. All its ports are on
-the edge that faces the spine. It samples every input only in a cycle with
-``elem_step`` = 1, and its outputs change only after such a cycle.
+the edge that faces the spine. It registers every input at its boundary, takes
+the registered inputs only after a cycle with ``elem_step`` = 1, and drives
+every output from a register that changes one cycle after that. Sample the
+outputs in the cycle after each cycle with ``elem_step`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +553,9 @@ command and element 0 in that step, and element ``s`` in round step ``s``.
 * The odd result (six words, ``out_odd`` = 1) leaves at round steps 152 to 157
   if ``cmd_odd`` was 1. The even result (``out_odd`` = 0) leaves at round steps
   224 to 229, which are steps 8 to 13 of the tile's next round or flush steps,
-  if ``cmd_even`` was 1.
+  if ``cmd_even`` was 1. A word that leaves at round step ``s`` is the one
+  sampled in the cycle after the step cycle of round step ``s``, and
+  ``out_valid`` is 0 in that sample at every other round step.
 
 The tile never waits and never back-pressures. Its whole datapath advances on
 ``elem_step`` only, so a cycle without a step changes nothing inside it.
