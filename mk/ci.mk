@@ -20,14 +20,14 @@ tools-check:
 
 # Check the models, the RTL and the testbench with mutants
 ci-function:
-	$(MAKE) --no-print-directory model-check cases-check lint
+	$(MAKE) --no-print-directory -j 1 model-check cases-check lint
 	$(SIGNOFF) run signoff/dslash_tile.toml --only lock,design --out $(CI_OUT)/tile-design
 	$(SIGNOFF) run signoff/dslash_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/top-function
 
 # Synthesize, prove and place the tile, and judge its constraints
 ci-tile:
-	$(MAKE) --no-print-directory synth-tile equiv-tile tile-place early-tile
+	$(MAKE) --no-print-directory -j 1 synth-tile equiv-tile tile-place early-tile
 
 # Synthesize the top on the tile's views, and judge constraints and floorplans
 ci-top: ci-tile
-	$(MAKE) --no-print-directory tile-views synth-top early-top floorplan-check floorplan-check-broken
+	$(MAKE) --no-print-directory -j 1 tile-views synth-top early-top floorplan-check floorplan-check-broken
