@@ -47,7 +47,8 @@ The die is 742.6 x 247.9 um (3.00:1), the channels between tiles 2.16 um and
 the spine 59.9 um tall. The floorplan check passed on both levels. The worst
 path is the bank arbitration from one tile's read engine to another's, which
 has the least margin for the clock tree and routing. The top's own four scan
-chains hold 3,596 and 3,597 flops, because the top has 14,387 scan flops
+chains hold 3,655 and 3,656 flops in the CI run of commit 77f4396, because the
+top has 14,623 scan flops
 against the plan's estimate of about 5,500; the plan sets no length for them.
 Hold at the bank write-data pins (-15 ps) is left to the clock tree stage.
 
