@@ -47,7 +47,7 @@ $(TILE_SYNTH)/dslash_tile.v: $(TILE_SYNTH)/synth.key
 	@echo "synth-tile: synthesizing dslash_tile"
 	@rm -rf $(TILE_SYNTH)/stages
 	@set -o pipefail; $(TILE_SYNTH_COMMAND) 2>&1 | tee $(TILE_SYNTH)/synth.log || { rm -f $@; exit 1; }
-	@cp constraints/dslash_tile_func.sdc $(TILE_SYNTH)/dslash_tile.sdc
+	@cp constraints/dslash_tile_flow.sdc $(TILE_SYNTH)/dslash_tile.sdc
 	@cp constraints/dslash_tile_func.sdc $(TILE_SYNTH)/dslash_tile_func.sdc
 	@cp constraints/dslash_tile_views.sdc $(TILE_SYNTH)/dslash_tile.views.sdc
 	@cat $(TILE_SYNTH)/counts.txt
@@ -67,7 +67,8 @@ $(TOP_SYNTH)/dslash_top.v: $(TOP_SYNTH)/synth.key
 	@echo "synth-top: synthesizing dslash_top$(if $(TILE_VIEWS), with the tile's slow view, with the tile as a bare box)"
 	@rm -rf $(TOP_SYNTH)/stages
 	@set -o pipefail; $(TOP_SYNTH_COMMAND) 2>&1 | tee $(TOP_SYNTH)/synth.log || { rm -f $@; exit 1; }
-	@cp constraints/dslash_top_func.sdc $(TOP_SYNTH)/dslash_top.sdc
+	@cp constraints/dslash_top_flow.sdc $(TOP_SYNTH)/dslash_top.sdc
+	@cp constraints/dslash_top_func.sdc $(TOP_SYNTH)/dslash_top_func.sdc
 	@cat $(TOP_SYNTH)/counts.txt
 
 # Prove the tile netlist equal to its RTL
