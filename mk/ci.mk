@@ -30,4 +30,4 @@ ci-tile:
 
 # Synthesize the top on the tile's views, and judge constraints and floorplans
 ci-top: ci-tile
-	$(MAKE) --no-print-directory -j 1 tile-views synth-top early-top floorplan-check floorplan-check-broken
+	$(MAKE) --no-print-directory -j 1 TILE_VIEW_STAGE=place tile-views synth-top early-top floorplan-check floorplan-check-broken

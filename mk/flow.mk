@@ -29,23 +29,29 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_results = $(FLOW_OUT)/$(1)/results/asap7/dslash_$(1)/base
 
-# Rerun a stage only when the digest of its inputs has changed or its
-# result is gone
+# Rerun a stage only when the digest of its inputs or its commands has
+# changed or its result is gone. The commands are written beside the stamp
+# and digested with the inputs, so that an edit elsewhere in this file reruns
+# nothing.
 # $(1) stamp, $(2) inputs, $(3) commands, $(4) result
 define stage
-	@if [ -f $(4) ] && $(FLOW_STAMP) check $(1) $(2); then \
+	$(file >$(1).cmd,$(3))
+	@if [ -f $(4) ] && $(FLOW_STAMP) check $(1) $(2) $(1).cmd; then \
 	  echo "flow: $(subst /, ,$(patsubst $(FLOW_OUT)/%.stamp,%,$(1))) is up to date"; \
 	else \
 	  echo "flow: running $(subst /, ,$(patsubst $(FLOW_OUT)/%.stamp,%,$(1)))" && \
 	  rm -f $(1) && \
 	  $(3) && \
-	  $(FLOW_STAMP) write $(1) $(2); \
+	  $(FLOW_STAMP) write $(1) $(2) $(1).cmd; \
 	fi
 endef
 
-FLOW_COMMON = flow/platform.mk flow/set_rc.tcl mk/flow.mk scripts/stamp.sh
+FLOW_COMMON = flow/platform.mk flow/set_rc.tcl scripts/stamp.sh constraints/dslash_tile_flow.sdc \
+  constraints/dslash_top_flow.sdc
 FLOOR_HOOKS = flow/hooks/scan.tcl
 PLACE_HOOKS = flow/hooks/scan.tcl flow/hooks/scan_stitch.tcl flow/hooks/place_finish.tcl
+CTS_HOOKS = flow/hooks/constraints.tcl flow/hooks/cts_finish.tcl
+ROUTE_HOOKS = flow/hooks/constraints.tcl
 
 # Tile
 
@@ -60,6 +66,7 @@ tile-import:
 	  mkdir -p $(FLOW_TILE_RESULTS) && \
 	  cp $(FLOW_TILE_NETLIST) $(FLOW_TILE_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_TILE_SDC) $(FLOW_TILE_RESULTS)/1_2_yosys.sdc && \
+	  cp $(dir $(FLOW_TILE_SDC))dslash_tile_func.sdc $(FLOW_TILE_RESULTS)/ && \
 	  $(call orfs,tile) do-1_synth, \
 	  $(FLOW_TILE_RESULTS)/1_synth.odb)
 
@@ -75,17 +82,46 @@ tile-place: tile-floorplan
 	  $(call orfs,tile) do-place, \
 	  $(FLOW_TILE_RESULTS)/3_place.def)
 
+# Clock tree, routing and the final layout
+.PHONY: tile-cts tile-grt tile-route tile-final
+
+tile-cts: tile-place
+	$(call stage,$(FLOW_OUT)/tile/cts.stamp,$(FLOW_OUT)/tile/place.stamp $(CTS_HOOKS), \
+	  $(call orfs,tile) do-cts, \
+	  $(FLOW_TILE_RESULTS)/4_cts.odb)
+
+tile-grt: tile-cts
+	$(call stage,$(FLOW_OUT)/tile/grt.stamp,$(FLOW_OUT)/tile/cts.stamp $(ROUTE_HOOKS), \
+	  $(call orfs,tile) do-grt, \
+	  $(FLOW_TILE_RESULTS)/5_1_grt.odb)
+
+tile-route: tile-grt
+	$(call stage,$(FLOW_OUT)/tile/route.stamp,$(FLOW_OUT)/tile/grt.stamp, \
+	  $(call orfs,tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(FLOW_TILE_RESULTS)/5_route.odb)
+
+tile-final: tile-route
+	$(call stage,$(FLOW_OUT)/tile/final.stamp,$(FLOW_OUT)/tile/route.stamp, \
+	  $(call orfs,tile) do-finish && $(call orfs,tile) do-gds, \
+	  $(FLOW_TILE_RESULTS)/6_final.gds)
+
 # Write the tile's abstract, one corner a session, because a session with
-# both corners loaded gives the fast view the slow clock-to-output delays
-tile-views: tile-place
-	$(call stage,$(FLOW_OUT)/tile/views.stamp,$(FLOW_OUT)/tile/place.stamp scripts/write_views.tcl $(FLOW_TILE_VIEW_SDC), \
+# both corners loaded gives the fast view the slow clock-to-output delays.
+# TILE_VIEW_STAGE = final writes them from the routed tile with extracted
+# parasitics; CI writes them from the placed tile, which is enough to place
+# the top.
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_DB_place = 3_place.odb
+TILE_VIEW_DB_final = 6_final.odb
+tile_view = $(call orfs,tile) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$(1) \
+    VIEW_SDC=$(abspath $(FLOW_TILE_VIEW_SDC)) VIEW_DIR=$(abspath $(FLOW_TILE_VIEWS)) \
+    VIEW_DB=$(TILE_VIEW_DB_$(TILE_VIEW_STAGE)) RUN_LOG_NAME_STEM=views_$(1)
+
+tile-views: tile-$(TILE_VIEW_STAGE)
+	$(call stage,$(FLOW_OUT)/tile/views.stamp,$(FLOW_OUT)/tile/$(TILE_VIEW_STAGE).stamp scripts/write_views.tcl \
+	  $(FLOW_TILE_VIEW_SDC), \
 	  mkdir -p $(FLOW_TILE_VIEWS) && \
-	  $(call orfs,tile) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=slow \
-	    VIEW_SDC=$(abspath $(FLOW_TILE_VIEW_SDC)) VIEW_DIR=$(abspath $(FLOW_TILE_VIEWS)) RUN_LOG_NAME_STEM=views_slow && \
-	  $(call orfs,tile) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=fast \
-	    VIEW_SDC=$(abspath $(FLOW_TILE_VIEW_SDC)) VIEW_DIR=$(abspath $(FLOW_TILE_VIEWS)) RUN_LOG_NAME_STEM=views_fast && \
-	  $(call orfs,tile) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=typical \
-	    VIEW_SDC=$(abspath $(FLOW_TILE_VIEW_SDC)) VIEW_DIR=$(abspath $(FLOW_TILE_VIEWS)) RUN_LOG_NAME_STEM=views_typical, \
+	  $(call tile_view,slow) && $(call tile_view,fast) && $(call tile_view,typical), \
 	  $(FLOW_TILE_VIEWS)/dslash_tile_typical.lib)
 
 # Top
@@ -99,6 +135,7 @@ top-import: tile-views
 	  mkdir -p $(FLOW_TOP_RESULTS) && \
 	  cp $(FLOW_TOP_NETLIST) $(FLOW_TOP_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_TOP_SDC) $(FLOW_TOP_RESULTS)/1_2_yosys.sdc && \
+	  cp $(dir $(FLOW_TOP_SDC))dslash_top_func.sdc $(FLOW_TOP_RESULTS)/ && \
 	  $(call orfs,top) do-1_synth, \
 	  $(FLOW_TOP_RESULTS)/1_synth.odb)
 
@@ -114,14 +151,42 @@ top-place: top-floorplan
 	  $(call orfs,top) do-place, \
 	  $(FLOW_TOP_RESULTS)/3_place.def)
 
-# Pictures of the placed levels
+# Clock tree, routing and the final layout
+.PHONY: top-cts top-grt top-route top-final
 
-.PHONY: pictures
+top-cts: top-place
+	$(call stage,$(FLOW_OUT)/top/cts.stamp,$(FLOW_OUT)/top/place.stamp $(CTS_HOOKS), \
+	  $(call orfs,top) do-cts, \
+	  $(FLOW_TOP_RESULTS)/4_cts.odb)
+
+top-grt: top-cts
+	$(call stage,$(FLOW_OUT)/top/grt.stamp,$(FLOW_OUT)/top/cts.stamp $(ROUTE_HOOKS), \
+	  $(call orfs,top) do-grt, \
+	  $(FLOW_TOP_RESULTS)/5_1_grt.odb)
+
+top-route: top-grt
+	$(call stage,$(FLOW_OUT)/top/route.stamp,$(FLOW_OUT)/top/grt.stamp, \
+	  $(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(FLOW_TOP_RESULTS)/5_route.odb)
+
+top-final: top-route
+	$(call stage,$(FLOW_OUT)/top/final.stamp,$(FLOW_OUT)/top/route.stamp $(FLOW_OUT)/tile/final.stamp, \
+	  $(call orfs,top) do-finish && $(call orfs,top) do-gds, \
+	  $(FLOW_TOP_RESULTS)/6_final.gds)
+
+# Pictures of the placed and the routed levels
+# $(call picture,LEVEL,DEF,LAYERS,PNG)
+picture = QT_QPA_PLATFORM=offscreen $(call orfs,$(1),$(OPENROAD_VIEWER)) run RUN_SCRIPT=$(CURDIR)/scripts/save_picture.tcl \
+  PICTURE_DEF=$(2) PICTURE_LAYERS='$(3)' PICTURE=$(abspath $(FLOW_OUT)/$(1)/$(4)) RUN_LOG_NAME_STEM=picture
+
+.PHONY: pictures pictures-final
 pictures: tile-place top-place
-	QT_QPA_PLATFORM=offscreen $(call orfs,tile,$(OPENROAD_VIEWER)) run RUN_SCRIPT=$(CURDIR)/scripts/save_picture.tcl \
-	  PICTURE=$(abspath $(FLOW_OUT)/tile/tile_place.png) RUN_LOG_NAME_STEM=picture
-	QT_QPA_PLATFORM=offscreen $(call orfs,top,$(OPENROAD_VIEWER)) run RUN_SCRIPT=$(CURDIR)/scripts/save_picture.tcl \
-	  PICTURE=$(abspath $(FLOW_OUT)/top/top_place.png) RUN_LOG_NAME_STEM=picture
+	$(call picture,tile,3_place.def,M5,tile_place.png)
+	$(call picture,top,3_place.def,M5,top_place.png)
+
+pictures-final: tile-final top-final
+	$(call picture,tile,6_final.def,M1 M2 M3 M4 M5,tile_final.png)
+	$(call picture,top,6_final.def,M1 M2 M3 M4 M5 M6 M7,top_final.png)
 
 # Floorplan and scan targets of the placed levels
 

@@ -1,16 +1,26 @@
 # Tile abstract
 
 set corner $::env(CORNERS)
-puts "views: writing the $corner view of $::env(DESIGN_NAME)"
+set db $::env(VIEW_DB)
+puts "views: writing the $corner view of $::env(DESIGN_NAME) from $db"
 
-# Read one corner only and the placed tile
+# Read one corner only and the tile
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(VIEW_SDC)
+read_db $::env(RESULTS_DIR)/$db
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$db eq "3_place.odb"} {
+  # Placed tile: ideal clocks and estimated wires
+  read_sdc $::env(VIEW_SDC)
+  estimate_parasitics -placement
+} else {
+  # Routed tile: the built tree, and wires extracted at this corner
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
 # Drop the source latency, which the model would add to every arc
 set_clock_latency -source 0 [all_clocks]

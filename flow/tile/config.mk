@@ -39,3 +39,24 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Constraints that the hooks read again once the clock tree stands
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/dslash_tile_flow.sdc
+
+# Clock tree
+# BUFx12 on M4 and M5 keeps the insertion inside the 240 ps of the tile's
+# budget. Timing repair waits for the hook, which counts the port budgets
+# from the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS_DIR)/cts_finish.tcl
+
+# Repair
+# Hold inside the tile reads 4 to 6 ps worse in flat timing of the top than
+# alone, so the tile keeps 15 ps of hold margin.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing and the final report read the constraints again with the tree
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/constraints.tcl
+export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl

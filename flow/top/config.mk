@@ -52,3 +52,20 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
 # Pack the spine logic closer than its 37% of the free rows would spread it,
 # which keeps the control paths across the spine short
 export PLACE_DENSITY = 0.60
+export ADDITIONAL_GDS = $(TILE_VIEWS)/../results/asap7/dslash_tile/base/6_final.gds
+
+# Constraints that the hooks read again once the clock tree stands
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/dslash_top_flow.sdc
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS_DIR)/cts_finish.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing and the final report read the constraints again with the tree
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/constraints.tcl
+export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl
