@@ -203,9 +203,28 @@ proc scan_stitch {chains limit} {
       $si connect $net
       set net [output_net $block $inst QN]
     }
-    scan_connect_output $block "scan_out\[$bit\]" $net
+    scan_connect_output $block "scan_out\[$bit\]" [scan_buffer_output $block $bit $net]
     utl::info FLW 907 "Scan chain $bit: [llength $order] flops."
   }
+}
+
+# Drive a scan output through a buffer beside its port
+# The port buffers go in before the chains exist, so the end of each chain
+# would otherwise drive its port straight from the last flop.
+proc scan_buffer_output {block bit net} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
+  set output [odb::dbNet_create $block "scan_out_buffered_$bit"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  set box [[lindex [[$block findBTerm "scan_out\[$bit\]"] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Move a scan output from its tie cell onto the end of its chain
