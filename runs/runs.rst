@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run that decided something, at the slow corner (SS) with ideal clocks
-until the clock tree is built. Slacks are in ps. Overflow and DRC counts come
-with routing, which has not run yet.
+Every run that decided something. Setup is at the slow corner (SS), with
+ideal clocks until the clock tree is built, and hold at the fast one. Slacks
+are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,24 @@ with routing, which has not run yet.
      - 0
      - -16.8
      - not run
+     - not run
+     - 742.6 x 247.9 die
+   * - `tile-route-1 <2026-12-22-tile-route.rst>`_
+     - tile
+     - sign-off (routed, extracted)
+     - +90.1
+     - 0
+     - +13.2
+     - 0 edges short
+     - 0
+     - 5,121 um2 of cells in 8,055 um2 (63.6%)
+   * - `top-route-1 <2026-12-22-top-route.rst>`_
+     - top
+     - global route, failed
+     - -4.7 after the tree
+     - -4.7
+     - +10.0
+     - 8% of the die over capacity, up to 152%
      - not run
      - 742.6 x 247.9 die
 
