@@ -35,7 +35,7 @@ flow_results = $(FLOW_OUT)/$(1)/results/asap7/dslash_$(1)/base
 # nothing.
 # $(1) stamp, $(2) inputs, $(3) commands, $(4) result
 define stage
-	$(file >$(1).cmd,$(3))
+	$(shell mkdir -p $(dir $(1)))$(file >$(1).cmd,$(3))
 	@if [ -f $(4) ] && $(FLOW_STAMP) check $(1) $(2) $(1).cmd; then \
 	  echo "flow: $(subst /, ,$(patsubst $(FLOW_OUT)/%.stamp,%,$(1))) is up to date"; \
 	else \
