@@ -487,10 +487,84 @@ module dslash_tb;
     run_sequence(runs);
   endtask
 
+  // Divide by 2^shift, round to nearest with ties to even, and saturate
+  function automatic logic [15:0] round_even(longint exact, int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = exact >>> shift;
+    remainder = exact - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0])) quotient++;
+    if (quotient > 32767) quotient = 32767;
+    if (quotient < -32768) quotient = -32768;
+    return 16'(quotient);
+  endfunction
+
+  // Build a 2x2x2x4 case with zero links, so that every result part is R(14+scale) of one
+  // diagonal clover entry times one spinor part. Its 16 even sites fall on the 16 tiles.
+  // With near = 0 every part is an exact tie that rounds toward the even value below it, and
+  // with near = 1 the same tie plus one unit at bit b + scale, so every sticky bit counts.
+  function automatic dslash_case tie_case(int scale, bit near);
+    dslash_case run;
+    run = new(NUM_TILES);
+    run.name = $sformatf("%s_s%0d", near ? "near_tie" : "tie", scale);
+    run.nx = 2;
+    run.ny = 2;
+    run.nz = 2;
+    run.nt = 4;
+    run.phase = 0;
+    run.scale = scale;
+    run.source = 1;
+    run.derive_sizes();
+    for (int i = 0; i < run.sites * SITE_VALUES; i++) run.values[i] = {1'b0, 16'h0};
+
+    // fill the diagonal clover and spinor of every even site
+    for (int m = 0; m < run.half; m++) begin
+      int site;
+      site = run.even_order[m];
+      for (int component = 0; component < 12; component++) begin
+        int bit_index;
+        longint diagonal;
+        longint part [2];
+        logic [15:0] rounded [2];
+        bit_index = (m + 5 * component) % 13;
+        if (near) begin
+          diagonal = 8192 + (longint'(1) <<< bit_index);
+          part[0] = longint'(1) <<< scale;
+          part[1] = (bit_index <= 10 ? 5 : 1) * (longint'(1) <<< scale);
+        end else begin
+          diagonal = 8192;
+          part[0] = (4 * ((m + component) % 8) + 1) * (longint'(1) <<< scale);
+          part[1] = (4 * ((m + 3 * component) % 8) - 27) * (longint'(1) <<< scale);
+        end
+        run.values[site * SITE_VALUES + 72 + 36 * (component / 6) + component % 6] =
+            {1'b0, 16'(diagonal)};
+        for (int p = 0; p < 2; p++) begin
+          run.values[site * SITE_VALUES + 144 + 2 * component + p] = {1'b0, 16'(part[p])};
+          rounded[p] = round_even(diagonal * part[p], 14 + scale);
+        end
+        run.expected[6 * m + component / 2][32 * (component % 2) +: 32] = {rounded[1], rounded[0]};
+        run.expected[6 * m + component / 2][64] = 1'b0;
+      end
+    end
+
+    // give the odd sites spinors that the zero links must cancel
+    for (int i = 0; i < run.half; i++) begin
+      for (int index = 0; index < 24; index++)
+        run.values[run.odd_order[i] * SITE_VALUES + 144 + index] = {1'b0, 16'(17 * i + 3 * index + 1)};
+    end
+    return run;
+  endfunction
+
   task automatic test_rounding();
     dslash_case runs [$];
     runs.push_back(load_case("rounding"));
     for (int s = 0; s < 8; s++) runs.push_back(load_case($sformatf("identity_s%0d", s)));
+    runs.push_back(tie_case(0, 1'b0));
+    runs.push_back(tie_case(0, 1'b1));
+    runs.push_back(tie_case(7, 1'b0));
+    runs.push_back(tie_case(3, 1'b1));
     run_sequence(runs);
   endtask
 
