@@ -31,3 +31,40 @@ and need better tests:
 
 The runs take 45 s under sign-off's load against the 40 s it asks for, so the
 largest and workload runs are the next to shorten.
+
+Ties on every tile
+------------------
+
+The rounding run now also builds four cases of its own: 2x2x2x4 lattices with
+zero links and a diagonal clover, whose 16 even sites fall one on each tile.
+Every result part is the rounded product of one clover entry and one spinor
+part, which the testbench works out itself. In the tie cases every part is an
+exact tie, and in the near-tie cases a tie plus one unit at a bit that moves
+with the component, at scales 0, 3 and 7.
+
+``signoff run signoff/dslash_top.toml --only mutants`` on the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - before
+     - 25 of 30
+     - 17 of 20
+   * - with the tie cases
+     - 26 of 30 (87%, 85% needed)
+     - 17 of 20 (85%, 70% needed)
+
+A copy of the testbench with ties rounded up, and one with the bits below the
+rounding bit ignored, failed 48 of 48 words in each tie case. The sticky-bit
+mutant of tile 7 now fails ``tie_s0`` on even site 13.
+
+Survivors still without a test: the read engine's entry load (one tile), the
+decoder's lag count, one bank arbiter's oldest-first priority, the east error
+flag's reset value, and in the control draw the hazard table's reader count
+and clearing and one tile's drain reset. The error flag's reset value may
+never reach ``res_tuser``, because the result collector is held in reset one
+cycle longer; this was read from the reset chain and not proved. The ten runs
+took 34.6 s with a mutant run beside them.
