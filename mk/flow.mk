@@ -61,7 +61,7 @@ FLOW_TILE_VIEWS := $(FLOW_OUT)/tile/views
 .PHONY: tile-import tile-floorplan tile-place tile-views
 
 # Load the synthesized netlist into the layout database
-tile-import:
+tile-import: $(FLOW_TILE_NETLIST)
 	$(call stage,$(FLOW_OUT)/tile/import.stamp,$(FLOW_COMMON) flow/tile/config.mk $(FLOW_TILE_NETLIST) $(FLOW_TILE_SDC), \
 	  mkdir -p $(FLOW_TILE_RESULTS) && \
 	  cp $(FLOW_TILE_NETLIST) $(FLOW_TILE_RESULTS)/1_2_yosys.v && \
@@ -129,7 +129,7 @@ tile-views: tile-$(TILE_VIEW_STAGE)
 FLOW_TOP_RESULTS := $(call flow_results,top)
 
 .PHONY: top-import top-floorplan top-place
-top-import: tile-views
+top-import: tile-views $(FLOW_TOP_NETLIST)
 	$(call stage,$(FLOW_OUT)/top/import.stamp,$(FLOW_COMMON) flow/top/config.mk $(FLOW_TOP_NETLIST) $(FLOW_TOP_SDC) \
 	  $(FLOW_OUT)/tile/views.stamp, \
 	  mkdir -p $(FLOW_TOP_RESULTS) && \

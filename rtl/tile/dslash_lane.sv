@@ -201,9 +201,6 @@ module dslash_lane (
     );
 
     logic [CONTROL_BITS-1:0] control_tree;
-    logic [32:0] tree_sum_q [4];
-    logic [32:6] tree_carry_high_q [4];
-    logic [1:0]  tree_carry_low_q [4];
 
     always_ff @(posedge stage_clk_tree) begin
         if (reset) begin
@@ -213,28 +210,7 @@ module dslash_lane (
         end
     end
 
-    always_ff @(posedge stage_clk_tree) begin
-        tree_sum_q <= tree_sum;
-        for (int m = 0; m < 4; m++) begin
-            tree_carry_high_q[m] <= tree_carry[m][32:6];
-            tree_carry_low_q[m] <= {tree_carry[m][4], tree_carry[m][2]};
-        end
-    end
-
-    // Resolve the four products
-    logic [32:0] product [4];
-
-    for (genvar m = 0; m < 4; m++) begin : g_product
-        dslash_prefix_adder #(.WIDTH(33)) u_adder (
-            .a        (tree_sum_q[m]),
-            .b        ({tree_carry_high_q[m], 1'b0, tree_carry_low_q[m][1], 1'b0, tree_carry_low_q[m][0], 2'b00}),
-            .carry_in (1'b0),
-            .sum      (product[m])
-        );
-    end
-
     logic [CONTROL_BITS-1:0] control_product;
-    logic [32:0] product_q [4];
 
     always_ff @(posedge stage_clk_product) begin
         if (reset) begin
@@ -244,8 +220,36 @@ module dslash_lane (
         end
     end
 
-    always_ff @(posedge stage_clk_product) begin
-        product_q <= product;
+    // Register, resolve and register each product. The registers are plain
+    // vectors, because the RTL reader of the sign-off and synthesis name the
+    // bits of a register array differently and then cannot pair them.
+    logic [32:0] products [4];
+
+    for (genvar m = 0; m < 4; m++) begin : g_product
+        logic [32:0] tree_sum_q;
+        logic [32:6] tree_carry_high_q;
+        logic [1:0]  tree_carry_low_q;
+        logic [32:0] product;
+        logic [32:0] product_q;
+
+        always_ff @(posedge stage_clk_tree) begin
+            tree_sum_q <= tree_sum[m];
+            tree_carry_high_q <= tree_carry[m][32:6];
+            tree_carry_low_q <= {tree_carry[m][4], tree_carry[m][2]};
+        end
+
+        dslash_prefix_adder #(.WIDTH(33)) u_adder (
+            .a        (tree_sum_q),
+            .b        ({tree_carry_high_q, 1'b0, tree_carry_low_q[1], 1'b0, tree_carry_low_q[0], 2'b00}),
+            .carry_in (1'b0),
+            .sum      (product)
+        );
+
+        always_ff @(posedge stage_clk_product) begin
+            product_q <= product;
+        end
+
+        assign products[m] = product_q;
     end
 
     // Combine into the complex product, the conjugate flips the signs of the imaginary-part products
@@ -256,18 +260,18 @@ module dslash_lane (
     logic [33:0] complex_im;
 
     assign conjugate_product = control_product[0];
-    assign combine_re_b = {product_q[1][32], product_q[1]} ^ {34{~conjugate_product}};
-    assign combine_im_b = {product_q[3][32], product_q[3]} ^ {34{conjugate_product}};
+    assign combine_re_b = {products[1][32], products[1]} ^ {34{~conjugate_product}};
+    assign combine_im_b = {products[3][32], products[3]} ^ {34{conjugate_product}};
 
     dslash_prefix_adder #(.WIDTH(34)) u_combine_re (
-        .a        ({product_q[0][32], product_q[0]}),
+        .a        ({products[0][32], products[0]}),
         .b        (combine_re_b),
         .carry_in (~conjugate_product),
         .sum      (complex_re)
     );
 
     dslash_prefix_adder #(.WIDTH(34)) u_combine_im (
-        .a        ({product_q[2][32], product_q[2]}),
+        .a        ({products[2][32], products[2]}),
         .b        (combine_im_b),
         .carry_in (conjugate_product),
         .sum      (complex_im)
