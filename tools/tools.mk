@@ -6,6 +6,9 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 SIMULATOR    := poppy
 EQUIV        := eqcheck
 
+# Hooks of the layout that hold the router's own commands
+export ROUTER_TOP_TCL := $(abspath tools/hooks/router_top.tcl)
+
 # Pin the thread counts, so that runs repeat exactly
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
