@@ -70,3 +70,26 @@ arithmetic that wraps:
    value = (h[15:0] as a signed 16-bit number) >> shift[field]   (arithmetic)
 
 A shift of 16 gives 0 for every value of the field.
+
+Scan shift
+----------
+
+``make scan-sim`` checks every scan chain of the routed tile and of the top,
+which is read after placement until it is routed. A trace of the netlist
+follows each ``scan_in`` bit through buffers, inverters and the ``SI`` pin of
+every flop to the ``scan_out`` bit of the same number, and gives the chain's
+length and whether it inverts, because the kit's scan flop has only an
+inverted output. The trace fails where a chain forks, stops or ends at another
+port, and where a scan flop or a tile chain is on no chain. The simulator then
+runs the netlist from X with the kit's cell models and ``scan_en``,
+``test_mode`` and ``rst_n`` held at 1, and shifts a random pattern into every
+chain for 256 edges more than the longest chain holds. A chain of N flops
+passes when its output turns known at edge N and every later bit is the one
+shifted in N edges before, inverted where the chain inverts. You can run the
+levels alone with ``make scan-sim-tile`` and ``make scan-sim-top``.
+
+``make scan-sim-broken`` copies the tile netlist and feeds the scan input of
+one flop in the middle of chain 1 from the net before it, so that the chain
+skips a flop. The target exits with 0 only when the trace fails that copy on
+the fork, and the simulator, given the intact tile's chain list, fails chain 1
+and no other.

@@ -1,0 +1,4 @@
+# Netlist of a layout
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
