@@ -18,11 +18,12 @@ tools-check:
 	done
 	@echo "tools-check: PASS"
 
-# Check the models, the RTL and the testbench with mutants
+# Check the models, the RTL, the reset from X and the testbench with
+# coverage and mutants
 ci-function:
-	$(MAKE) --no-print-directory -j 1 model-check cases-check lint
+	$(MAKE) --no-print-directory -j 1 model-check cases-check lint reset-sim reset-sim-broken
 	$(SIGNOFF) run signoff/dslash_tile.toml --only lock,design --out $(CI_OUT)/tile-design
-	$(SIGNOFF) run signoff/dslash_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/dslash_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top-function
 
 # Synthesize, prove and place the tile, and judge its constraints
 ci-tile:
