@@ -6,7 +6,6 @@ module dslash_input_stage #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             reset,
-    input  logic             test_mode,
     input  logic             ports_open,
 
     input  logic [WIDTH-1:0] port_data,
@@ -27,8 +26,6 @@ module dslash_input_stage #(
     logic             main_load;
     logic             skid_load;
     logic             skid_valid_next;
-    logic             main_clk;
-    logic             skid_clk;
 
     // Hold the port from rst_n until the whole design has left reset
     // The flag's input is held at 0 by the stretched reset when rst_n rises.
@@ -60,27 +57,19 @@ module dslash_input_stage #(
         end
     end
 
-    // Load the data registers on gated clocks
-    dslash_clock_gate u_gate_main (
-        .clk         (clk),
-        .enable      (main_load),
-        .test_enable (test_mode),
-        .gclk        (main_clk)
-    );
-
-    dslash_clock_gate u_gate_skid (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (test_mode),
-        .gclk        (skid_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-        beat_data <= skid_valid ? skid_data : port_data;
+    // Load the data registers with plain enables. A clock gate would need
+    // the enable, which follows the port's valid, well ahead of the gate's
+    // early clock, and missed the port budget by 137 ps at SS.
+    always_ff @(posedge clk) begin
+        if (main_load) begin
+            beat_data <= skid_valid ? skid_data : port_data;
+        end
     end
 
-    always_ff @(posedge skid_clk) begin
-        skid_data <= port_data;
+    always_ff @(posedge clk) begin
+        if (skid_load) begin
+            skid_data <= port_data;
+        end
     end
 
 endmodule

@@ -232,26 +232,22 @@ module dslash_result_collector #(
     end
 
     // Hold the output beat inverted, so that the ports are driven straight
-    // from the inverted outputs of the kit's flops. Reset clears the last and
-    // error flags, so that no sideband output is unknown while the port idles.
-    logic         out_clk;
+    // from the inverted outputs of the kit's flops. The register loads on a
+    // plain enable, because a clock gate would need res_tready well ahead of
+    // its early clock. Reset clears the last and error flags, so that no
+    // sideband output is unknown while the port idles.
     logic [129:0] out_beat_n;
 
-    dslash_clock_gate u_gate_out (
-        .clk         (clk),
-        .enable      (out_load | reset),
-        .test_enable (test_mode),
-        .gclk        (out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
+    always_ff @(posedge clk) begin
         if (reset) begin
             out_beat_n[129:128] <= 2'b11;
-        end else begin
+        end else if (out_load) begin
             out_beat_n[129:128] <= ~entry_beat[read_pointer][129:128];
         end
-        out_beat_n[127:0] <= ~entry_beat[read_pointer][127:0];
-        out_status <= entry_status[read_pointer];
+        if (out_load) begin
+            out_beat_n[127:0] <= ~entry_beat[read_pointer][127:0];
+            out_status <= entry_status[read_pointer];
+        end
     end
 
     assign {res_tuser, res_tlast, res_tdata} = ~out_beat_n;
