@@ -141,7 +141,7 @@ top-import: tile-views $(FLOW_TOP_NETLIST)
 
 top-floorplan: top-import
 	$(call stage,$(FLOW_OUT)/top/floorplan.stamp,$(FLOW_OUT)/top/import.stamp $(FLOOR_HOOKS) \
-	  flow/hooks/top_outline.tcl flow/hooks/top_floorplan.tcl flow/hooks/top_pdn.tcl \
+	  flow/hooks/top_outline.tcl flow/hooks/top_floorplan.tcl flow/hooks/top_pdn.tcl $(ROUTER_TOP_TCL) \
 	  flow/hooks/top_widen_straps.tcl flow/hooks/straps.tcl, \
 	  $(call orfs,top) do-floorplan, \
 	  $(FLOW_TOP_RESULTS)/2_floorplan.odb)
@@ -155,12 +155,13 @@ top-place: top-floorplan
 .PHONY: top-cts top-grt top-route top-final
 
 top-cts: top-place
-	$(call stage,$(FLOW_OUT)/top/cts.stamp,$(FLOW_OUT)/top/place.stamp $(CTS_HOOKS), \
+	$(call stage,$(FLOW_OUT)/top/cts.stamp,$(FLOW_OUT)/top/place.stamp $(CTS_HOOKS) \
+	  flow/hooks/bank_clock.tcl flow/hooks/top_cts_start.tcl flow/hooks/top_cts_finish.tcl, \
 	  $(call orfs,top) do-cts, \
 	  $(FLOW_TOP_RESULTS)/4_cts.odb)
 
 top-grt: top-cts
-	$(call stage,$(FLOW_OUT)/top/grt.stamp,$(FLOW_OUT)/top/cts.stamp $(ROUTE_HOOKS), \
+	$(call stage,$(FLOW_OUT)/top/grt.stamp,$(FLOW_OUT)/top/cts.stamp $(ROUTE_HOOKS) flow/hooks/top_global_route.tcl, \
 	  $(call orfs,top) do-grt, \
 	  $(FLOW_TOP_RESULTS)/5_1_grt.odb)
 

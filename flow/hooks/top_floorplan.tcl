@@ -2,6 +2,9 @@
 
 source $::env(HOOKS_DIR)/scan.tcl
 
+# Apply the router's own settings, which the design keeps for later stages
+source $::env(ROUTER_TOP_TCL)
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,6 +69,21 @@ foreach {left right} $banks pair {0 1 2 3} {
 }
 foreach inst [concat $tiles $banks] {
   $inst setPlacementStatus FIRM
+}
+
+# Keep cells out of the strips between each bank pair and the tile rows,
+# because the tile pins under the pair and the buses past it need all the
+# tracks there. Repair buffers may still go in.
+set strip_halo $::env(BANK_STRIP_HALO)
+foreach pair {0 1 2 3} {
+  set left [lindex $banks [expr {2 * $pair}]]
+  set box [$left getBBox]
+  set x0 [expr {[$box xMin] - round($strip_halo * $dbu)}]
+  set x1 [expr {[$box xMax] + round(($bank_width + $strip_halo) * $dbu)}]
+  foreach {y0 y1} [list [expr {round($spine_bottom * $dbu)}] [$box yMin] [$box yMax] [expr {round($spine_top * $dbu)}]] {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
 }
 
 # Swap in scan flops

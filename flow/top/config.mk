@@ -19,6 +19,8 @@ export DIE_MARGIN = 4.32
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
+# Soft blockages reach this far past each bank pair, in um
+export BANK_STRIP_HALO = 4
 
 # Layers
 export MAX_ROUTING_LAYER = M7
@@ -49,23 +51,30 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
 
 # Placement
-# Pack the spine logic closer than its 37% of the free rows would spread it,
-# which keeps the control paths across the spine short
-export PLACE_DENSITY = 0.60
+# Spread the spine logic towards its 37% of the free rows. A density of 0.60
+# packed it into patches that global routing could not serve beside the
+# banks (run top-route-1).
+export PLACE_DENSITY = 0.50
 export ADDITIONAL_GDS = $(TILE_VIEWS)/../results/asap7/dslash_tile/base/6_final.gds
 
 # Constraints that the hooks read again once the clock tree stands
 export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/dslash_top_flow.sdc
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The larger buffers at the root and on the trunk bring the tile clock pins
+# from 439-470 ps to 335-361 ps at SS on the placed top, where BUFx12 alone
+# took 17 levels along the spine.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HOOKS_DIR)/cts_finish.tcl
+export PRE_CTS_TCL = $(HOOKS_DIR)/top_cts_start.tcl
+export POST_CTS_TCL = $(HOOKS_DIR)/top_cts_finish.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing and the final report read the constraints again with the tree
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/top_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl

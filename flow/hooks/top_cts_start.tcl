@@ -1,0 +1,4 @@
+# Top clock tree start
+
+source $::env(HOOKS_DIR)/bank_clock.tcl
+bank_clock_detach
