@@ -17,7 +17,7 @@ module dslash_tb;
   // clock and reset
   real period_ns = 1.0;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   // streams
   logic [511:0] op_tdata = '0;
@@ -60,9 +60,15 @@ module dslash_tb;
     .scan_out    (scan_out)
   );
 
-  // Generate the clock
+  // Generate the clock and the power-on reset
+  // rst_n falls a quarter period in, before the first rising edge. The port flags are set only
+  // by its falling edge, and from a random start they would otherwise let a transfer through at
+  // the first edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    fork
+      #(period_ns / 4.0) rst_n = 1'b0;
+    join_none
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -152,13 +158,11 @@ module dslash_tb;
       fail("op_tready, spin_tready or res_tvalid unknown");
   end
 
-  // Check that reset drops the handshakes at once
+  // Check that reset drops the handshakes at once, also at power-on
   always @(negedge rst_n) begin
-    if (reset_seen) begin
-      #(period_ns / 10.0);
-      if (op_tready !== 1'b0 || spin_tready !== 1'b0 || res_tvalid !== 1'b0)
-        fail("op_tready, spin_tready or res_tvalid still high after rst_n fell");
-    end
+    #(period_ns / 10.0);
+    if (op_tready !== 1'b0 || spin_tready !== 1'b0 || res_tvalid !== 1'b0)
+      fail("op_tready, spin_tready or res_tvalid still high after rst_n fell");
   end
 
   // Check the result stream rules
@@ -415,9 +419,8 @@ module dslash_tb;
     return data;
   endfunction
 
-  // Reset at the start of every test
+  // Hold the power-on reset for eight edges
   task automatic initial_reset();
-    rst_n = 1'b0;
     repeat (8) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
