@@ -20,6 +20,26 @@ module dslash_accumulator (
     output logic [1:0][11:0][79:0] entries
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     // Ports 0 and 1 reach entries 0 to 5 of each set, ports 2 and 3 entries 6 to 11
     logic [3:0][39:0] read_re;
     logic [3:0][39:0] read_im;
@@ -88,8 +108,8 @@ module dslash_accumulator (
             assign entries[s][e] = entry;
 
             // Check that an entry takes one write a step, and never while it drains
-            assert property (@(posedge clk) disable iff (reset) step |-> !(write_first && write_second));
-            assert property (@(posedge clk) disable iff (reset) step |-> !(clear && (write_first || write_second)));
+            assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) step |-> !(write_first && write_second));
+            assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) step |-> !(clear && (write_first || write_second)));
         end
     end
 

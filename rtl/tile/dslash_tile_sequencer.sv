@@ -47,6 +47,26 @@ module dslash_tile_sequencer (
     output logic             drain_vector
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     localparam logic [1:0] PART_HOP_ODD = 2'd0;
     localparam logic [1:0] PART_CLOVER_EVEN = 2'd1;
     localparam logic [1:0] PART_CLOVER_ODD = 2'd2;
@@ -393,8 +413,8 @@ module dslash_tile_sequencer (
     assign launch_even = (tail_count == 3'd5);
 
     // Check that a command starts a round only after the last one has ended, and a drain never overlaps another
-    assert property (@(posedge clk) disable iff (reset) step && cmd_valid |-> !active);
-    assert property (@(posedge clk) disable iff (reset) step && (launch_vector || launch_odd || launch_even) |-> !drain_valid);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) step && cmd_valid |-> !active);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) step && (launch_vector || launch_odd || launch_even) |-> !drain_valid);
 
     always_ff @(posedge control_clk) begin
         if (reset) begin

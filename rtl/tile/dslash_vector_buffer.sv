@@ -18,6 +18,26 @@ module dslash_vector_buffer (
     output logic [383:0] read_vector
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     // Count stream words into alternate slots
     logic       write_slot;
     logic [2:0] write_word;
@@ -41,7 +61,7 @@ module dslash_vector_buffer (
 
     assign write_data = local_valid ? local_data : stream_data;
 
-    assert property (@(posedge clk) disable iff (reset) step |-> !(stream_valid && local_valid));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) step |-> !(stream_valid && local_valid));
 
     logic [383:0] slot_data [2];
 

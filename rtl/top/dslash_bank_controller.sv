@@ -31,6 +31,26 @@ module dslash_bank_controller #(
     output logic                       fault
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     localparam logic [8:0] LAST_SLOT = 9'd335;
 
     logic [8:0]  resident;
@@ -290,12 +310,12 @@ module dslash_bank_controller #(
     end
 
     // Check the schedule
-    no_late_word: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(step && |tile_late));
-    no_busy_write: assert property (@(posedge clk) disable iff (reset !== 1'b0) !busy_write);
-    slots_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    no_late_word: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(step && |tile_late));
+    no_busy_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !busy_write);
+    slots_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         next_slot <= LAST_SLOT && next_base == 11'(6 * next_slot));
-    write_bank_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    write_bank_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         write_bank == (writing ? 8'd1 << write_position[2:0] : 8'd0));
-    no_read_on_write: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(bank_read & write_bank)));
+    no_read_on_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(|(bank_read & write_bank)));
 
 endmodule

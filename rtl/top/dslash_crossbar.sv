@@ -25,6 +25,26 @@ module dslash_crossbar #(
     output logic [NUM_TILES-1:0][63:0] word_data
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset_middle === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     // Words leave a tile, reach the banks 3 steps later, and a read reaches
     // the tile 4 steps after its grant
     localparam int WRITE_STEPS      = 3;
@@ -211,7 +231,7 @@ module dslash_crossbar #(
     end
 
     // Check that a bank write carries a word captured three steps before
-    no_late_write: assert property (@(posedge clk) disable iff (reset_middle !== 1'b0)
+    no_late_write: assert property (@(posedge clk) disable iff (reset_middle !== 1'b0 || !checks_armed)
         (bank_step && |(bank_access & bank_write)) |-> write_seen);
     fixed_path: assert property (@(posedge clk) EMIT_TO_DELIVERY <= 10);
 

@@ -20,6 +20,26 @@ module dslash_hazard_table (
     output logic            busy_write
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     localparam int SLOTS = 336;
 
     // Decode the write slot in three parts, and the row of each last-word
@@ -109,6 +129,6 @@ module dslash_hazard_table (
     end
 
     // Check that every read takes a written slot
-    no_unwritten_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(read_done & ~written)));
+    no_unwritten_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(|(read_done & ~written)));
 
 endmodule

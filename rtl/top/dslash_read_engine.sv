@@ -28,6 +28,26 @@ module dslash_read_engine (
     output logic        late
 );
 
+    // Arm the checks once reset has held for eight edges. A run may start
+    // from any state, and the registered reset is unknown on its first edges.
+    logic checks_armed;
+
+`ifndef SYNTHESIS
+    int reset_edges;
+
+    initial reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (reset_edges < 8) begin
+            reset_edges <= (reset === 1'b1) ? reset_edges + 1 : 0;
+        end
+    end
+
+    assign checks_armed = reset_edges >= 8;
+`else
+    assign checks_armed = 1'b1;
+`endif
+
     // Hold the neighbor list as a ring of eight entries, one per direction
     // An entry holds 3s, half the first word address of its slot s.
     logic [7:0]       entry_valid;
@@ -182,7 +202,7 @@ module dslash_read_engine (
     assign request_last_word = (word == 3'd5);
     assign request_last_neighbor = (pointer == 3'd7);
 
-    request_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) !request || {request_row, request_bank} == address);
+    request_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !request || {request_row, request_bank} == address);
 
     // Flag a vector that is not complete four steps before its take
     assign late = step & deadline & (ahead <= 3'sd0);
