@@ -7,3 +7,8 @@
 source [file join [file dirname [info script]] dslash_top_func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Keep 25% of the 320 ps slew limit in hand. Routed wires at the top came
+# out slower than the layout's estimates, and 292 pins broke the limit at
+# SS in sign-off (run top-route-2).
+set_max_transition 240 [current_design]

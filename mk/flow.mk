@@ -46,8 +46,7 @@ define stage
 	fi
 endef
 
-FLOW_COMMON = flow/platform.mk flow/set_rc.tcl scripts/stamp.sh constraints/dslash_tile_flow.sdc \
-  constraints/dslash_top_flow.sdc
+FLOW_COMMON = flow/platform.mk flow/set_rc.tcl scripts/stamp.sh
 FLOOR_HOOKS = flow/hooks/scan.tcl
 PLACE_HOOKS = flow/hooks/scan.tcl flow/hooks/scan_stitch.tcl flow/hooks/place_finish.tcl
 CTS_HOOKS = flow/hooks/constraints.tcl flow/hooks/cts_finish.tcl
@@ -62,7 +61,8 @@ FLOW_TILE_VIEWS := $(FLOW_OUT)/tile/views
 
 # Load the synthesized netlist into the layout database
 tile-import: $(FLOW_TILE_NETLIST)
-	$(call stage,$(FLOW_OUT)/tile/import.stamp,$(FLOW_COMMON) flow/tile/config.mk $(FLOW_TILE_NETLIST) $(FLOW_TILE_SDC), \
+	$(call stage,$(FLOW_OUT)/tile/import.stamp,$(FLOW_COMMON) constraints/dslash_tile_flow.sdc flow/tile/config.mk \
+	  $(FLOW_TILE_NETLIST) $(FLOW_TILE_SDC), \
 	  mkdir -p $(FLOW_TILE_RESULTS) && \
 	  cp $(FLOW_TILE_NETLIST) $(FLOW_TILE_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_TILE_SDC) $(FLOW_TILE_RESULTS)/1_2_yosys.sdc && \
@@ -130,7 +130,8 @@ FLOW_TOP_RESULTS := $(call flow_results,top)
 
 .PHONY: top-import top-floorplan top-place
 top-import: tile-views $(FLOW_TOP_NETLIST)
-	$(call stage,$(FLOW_OUT)/top/import.stamp,$(FLOW_COMMON) flow/top/config.mk $(FLOW_TOP_NETLIST) $(FLOW_TOP_SDC) \
+	$(call stage,$(FLOW_OUT)/top/import.stamp,$(FLOW_COMMON) constraints/dslash_top_flow.sdc flow/top/config.mk \
+	  $(FLOW_TOP_NETLIST) $(FLOW_TOP_SDC) \
 	  $(FLOW_OUT)/tile/views.stamp, \
 	  mkdir -p $(FLOW_TOP_RESULTS) && \
 	  cp $(FLOW_TOP_NETLIST) $(FLOW_TOP_RESULTS)/1_2_yosys.v && \
@@ -166,8 +167,9 @@ top-grt: top-cts
 	  $(FLOW_TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
-	$(call stage,$(FLOW_OUT)/top/route.stamp,$(FLOW_OUT)/top/grt.stamp, \
-	  $(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	$(call stage,$(FLOW_OUT)/top/route.stamp,$(FLOW_OUT)/top/grt.stamp flow/eco_route.tcl, \
+	  $(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(call orfs,top) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_repair, \
 	  $(FLOW_TOP_RESULTS)/5_route.odb)
 
 top-final: top-route

@@ -2,9 +2,9 @@
 
 # The tree builder would put the banks on a macro tree of their own, clocked
 # well ahead of the registers around them. Their clock pins are therefore
-# taken off the clock before the tree is built and joined afterwards to the
-# leaf net of the nearest register, so that they are balanced to the
-# registers as the registers are to the tile registers.
+# taken off the clock before the tree is built and joined afterwards at the
+# level of the leaves of the nearest registers, so that they are balanced to
+# the registers as the registers are to the tile registers.
 
 proc bank_instances {block} {
   set banks {}
@@ -17,6 +17,36 @@ proc bank_instances {block} {
     utl::error FLW 940 "No bank found."
   }
   return $banks
+}
+
+# Tell whether a net is the clock port's net, or lies behind buffers alone
+# on it, so that the banks stay off the gated branches. Inverters count in
+# pairs only.
+proc on_free_clock {net} {
+  set inverted 0
+  for {set level 0} {$level < 64} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted % 2 == 0}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $name]} {
+    } elseif {[string match *INV* $name]} {
+      incr inverted
+    } else {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc bank_clock_detach {} {
@@ -45,12 +75,7 @@ proc bank_clock_attach {} {
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_master [[$driver getInst] getMaster]
-    if {![string match BUF* [$driver_master getName]] && ![string match CKINV* [$driver_master getName]]} {
+    if {![on_free_clock $net]} {
       continue
     }
     set box [$inst getBBox]
@@ -60,7 +85,16 @@ proc bank_clock_attach {} {
     utl::error FLW 943 "No register clock pin on a buffered leaf net."
   }
 
-  # Join each bank's clock pin to the leaf net of the nearest register
+  # Give each bank a clock buffer of its own beside its clock pin, fed from
+  # the net that feeds the leaf buffer of the nearest register. The bank's
+  # pin then sees the arrival of a leaf, without loading that leaf's
+  # registers with its 25 fF.
+  set db [ord::get_db]
+  set master [$db findMaster BUFx12_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 946 "No clock buffer cell for the banks."
+  }
+  set index 0
   foreach bank [bank_instances $block] {
     set iterm [$bank findITerm clk]
     if {[$iterm getNet] ne "NULL"} {
@@ -79,8 +113,23 @@ proc bank_clock_attach {} {
         set best $net
       }
     }
-    $iterm connect $best
-    utl::info FLW 945 [format "Bank %s clocked from %s, %.1f um away." [$bank getName] [$best getName] \
-      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      utl::error FLW 947 "Leaf buffer [$leaf_buffer getName] has no input net."
+    }
+
+    set buffer [odb::dbInst_create $block $master bank_clock_buffer_$index]
+    set net [odb::dbNet_create $block bank_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 945 [format "Bank %s clocked by %s from %s, beside leaf %s." [$bank getName] \
+      [$buffer getName] [$feed getName] [$leaf_buffer getName]]
+    incr index
   }
+  global_connect
 }

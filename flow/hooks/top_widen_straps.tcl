@@ -21,7 +21,16 @@ foreach {left right} $banks {
     [expr {[lindex $right 2] + $halo}] [expr {max([lindex $left 3], [lindex $right 3]) + $halo}]]
 }
 
-# Add a strap of twice the width over each pair, centred on the old one
+# Add a strap of up to twice the width over each pair, centred on the old
+# one. M8 may be no wider than its maximum width of 2 um.
+proc strap_growth {layer width} {
+  set grow [expr {$width / 2}]
+  if {[$layer hasMaxWidth]} {
+    set grow [expr {min($grow, ([$layer getMaxWidth] - $width) / 2)}]
+  }
+  return $grow
+}
+
 set added 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -40,13 +49,13 @@ foreach net_name {VDD VSS} {
           continue
         }
         if {[$layer getName] eq "M8"} {
-          set width [expr {$y2 - $y1}]
-          odb::dbSBox_create $swire $layer [expr {max($x1, $px1)}] [expr {$y1 - $width / 2}] \
-            [expr {min($x2, $px2)}] [expr {$y2 + $width / 2}] STRIPE
+          set grow [strap_growth $layer [expr {$y2 - $y1}]]
+          odb::dbSBox_create $swire $layer [expr {max($x1, $px1)}] [expr {$y1 - $grow}] \
+            [expr {min($x2, $px2)}] [expr {$y2 + $grow}] STRIPE
         } else {
-          set width [expr {$x2 - $x1}]
-          odb::dbSBox_create $swire $layer [expr {$x1 - $width / 2}] [expr {max($y1, $py1)}] \
-            [expr {$x2 + $width / 2}] [expr {min($y2, $py2)}] STRIPE
+          set grow [strap_growth $layer [expr {$x2 - $x1}]]
+          odb::dbSBox_create $swire $layer [expr {$x1 - $grow}] [expr {max($y1, $py1)}] \
+            [expr {$x2 + $grow}] [expr {min($y2, $py2)}] STRIPE
         }
         incr added
       }
