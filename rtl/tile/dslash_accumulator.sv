@@ -24,7 +24,6 @@ module dslash_accumulator (
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -36,9 +35,6 @@ module dslash_accumulator (
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     // Ports 0 and 1 reach entries 0 to 5 of each set, ports 2 and 3 entries 6 to 11
     logic [3:0][39:0] read_re;

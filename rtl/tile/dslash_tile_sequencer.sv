@@ -51,7 +51,6 @@ module dslash_tile_sequencer (
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -63,9 +62,6 @@ module dslash_tile_sequencer (
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     localparam logic [1:0] PART_HOP_ODD = 2'd0;
     localparam logic [1:0] PART_CLOVER_EVEN = 2'd1;

@@ -22,7 +22,6 @@ module dslash_vector_buffer (
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -34,9 +33,6 @@ module dslash_vector_buffer (
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     // Count stream words into alternate slots
     logic       write_slot;

@@ -35,7 +35,6 @@ module dslash_bank_controller #(
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -47,9 +46,6 @@ module dslash_bank_controller #(
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     localparam logic [8:0] LAST_SLOT = 9'd335;
 

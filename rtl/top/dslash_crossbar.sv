@@ -29,7 +29,6 @@ module dslash_crossbar #(
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -41,9 +40,6 @@ module dslash_crossbar #(
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     // Words leave a tile, reach the banks 3 steps later, and a read reaches
     // the tile 4 steps after its grant

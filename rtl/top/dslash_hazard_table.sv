@@ -24,7 +24,6 @@ module dslash_hazard_table (
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -36,9 +35,6 @@ module dslash_hazard_table (
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     localparam int SLOTS = 336;
 

@@ -32,7 +32,6 @@ module dslash_read_engine (
     // from any state, and the registered reset is unknown on its first edges.
     logic checks_armed;
 
-`ifndef SYNTHESIS
     int reset_edges;
 
     initial reset_edges = 0;
@@ -44,9 +43,6 @@ module dslash_read_engine (
     end
 
     assign checks_armed = reset_edges >= 8;
-`else
-    assign checks_armed = 1'b1;
-`endif
 
     // Hold the neighbor list as a ring of eight entries, one per direction
     // An entry holds 3s, half the first word address of its slot s.
