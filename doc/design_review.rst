@@ -11,8 +11,8 @@ A finding is named DR-01 to DR-19, and tests and run records refer to it by that
 name. A serious finding would have given wrong results, a hang or a failed
 sign-off. The last column names the testbench run (``+test=NAME``), the
 sequencer model derivation (``make limits``), the sign-off check or the layout
-run that covers the finding. A covering run that does not exist yet is marked
-"not yet run".
+run that covers the finding. The results of the layout runs are in the section
+Layout runs below.
 
 Review of the plan
 ------------------
@@ -72,7 +72,7 @@ Review of the plan
        model in every simulation. ``dslash_bank`` registers the read data in
        the cycle right after the read.
      - ``+test=workload`` and ``+test=largest``, which reuse ring slots, and
-       the sign-off check gatesim on the netlists (not yet run)
+       the sign-off check gatesim on the netlists (see Layout runs)
    * - DR-06
      - ``scale`` at every rounding point changed the operator. With identity
        links and clover blocks and a spinor of 1/64, scale 1 gave -0.117
@@ -98,7 +98,7 @@ Review of the plan
      - serious
      - Every clock gate is enabled while its local reset is asserted.
      - ``+test=reset`` (resets during parts 1 and 4 of a round), and the
-       sign-off check gatesim from random starts (not yet run)
+       sign-off check gatesim from random starts (see Layout runs)
    * - DR-09
      - With a pipelined synchronous reset, ``op_tready`` stayed 1 for a cycle
        after the input stage entered reset, ``res_tvalid`` stayed 1 for 4 to 5
@@ -131,7 +131,7 @@ Review of the plan
        points. The banks are spread in pairs over four columns under wider M8
        and M9 straps.
      - sign-off check ir at each level with the pad sources and the SRAMs at
-       4 mW (not yet run)
+       4 mW (see Layout runs)
    * - DR-12
      - The tile outline was sized before the scan swap. About 5,500 flops grow
        from 0.292 to 0.365 um2 each, so a tile sized at 60% would place at
@@ -139,7 +139,7 @@ Review of the plan
      - serious
      - The outline is sized from the scan-swapped cell area, and 60% is the
        utilization of the placed tile with its scan flops.
-     - floorplan check on the placed, scan-swapped tile (not yet run)
+     - floorplan check on the placed, scan-swapped tile (see Layout runs)
    * - DR-13
      - The banks block M1 to M4 over 42 um of the 60 um spine. At a bank
        column about 1,150 usable tracks met 1,050 to 1,800 wires, before the
@@ -150,7 +150,7 @@ Review of the plan
        the through-traffic is budgeted on M6 over the spine and both tile
        rows.
      - global route of the placed top with no overflow on M2 to M6 at the bank
-       columns (not yet run)
+       columns (see Layout runs)
    * - DR-14
      - The skew split of 30 + 50 + 20 ps left nothing for 5% OCV. Tiles in
        opposite halves share only the trunk to the center, and their 330 to
@@ -161,8 +161,8 @@ Review of the plan
        Skew is 15 ps at the tile pins, 30 ps in a tile, 45 ps for OCV and
        10 ps margin, measured as the latest late less the earliest early
        arrival with common path pessimism removed.
-     - flat clock report of the whole top at the slow and fast corners (not
-       yet run)
+     - flat clock report of the whole top at the slow and fast corners (see
+       Layout runs)
    * - DR-15
      - The spine registers hung on the tap that drives the tile clock pins, so
        they were clocked about 160 ps before the tile registers. Paths from
@@ -172,7 +172,7 @@ Review of the plan
      - The top's registers and the banks' clock pins are balanced to the
        arrival at the tile registers, which the tile views give.
      - flat hold slack of the spine-to-tile paths before repair at both
-       corners, and the hold buffer count after repair (not yet run)
+       corners, and the hold buffer count after repair (see Layout runs)
 
 Second reading
 --------------
@@ -210,7 +210,7 @@ plan as written and are fixed.
      - The port budgets count from the mean clock arrival at the port
        registers at each corner (``at_mean_arrival`` in the constraints), and
        those registers are held within 30 ps of the mean.
-     - sign-off checks sdc and clocks at both corners (not yet run)
+     - sign-off checks sdc and clocks at both corners (see Layout runs)
    * - DR-18
      - A configuration packet sent before the last operand beat of a run was
        held until the run drained, so the beats behind it never came and the
@@ -237,3 +237,60 @@ The review also recomputed the main figures of the plan and found them to
 hold. They are derived in *Specification of Bishkek-Dslash*, section Sizes and
 margins. The reviewers also estimated 300 ps or more to spare in every port
 budget, and found the read path to the farthest column within its cycle.
+
+Layout runs
+-----------
+
+The findings that only a layout can settle were run on the routed levels of
+December 2026. The run records in ``runs/`` hold the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run
+     - result
+   * - DR-05, DR-08
+     - sign-off gatesim, ``tile-route-2`` (after the testbench's power-on
+       reset was fixed) and ``top-route-3``
+     - passed: the testbench passes on the synthesized and final netlists
+       from three random starts and from all ones, 20 of 20 at each level.
+       The top first failed from every random start, because assertions in
+       the RTL fired on the first clock edges, before any reset had reached
+       them. They now wait until their reset has held for eight edges.
+   * - DR-11
+     - sign-off ir, ``tile-route-2`` and ``top-route-3``
+     - passed: 0.24% in the tile (share 0.5%), fed over its M5 pins, and
+       1.61% at the top (share 2.5%, VSS; VDD 1.02%), fed from 16 um pads on
+       a 50 um grid for each rail, with each SRAM at 4 mW.
+   * - DR-12
+     - floorplan check on the placed, scan-swapped tile
+     - passed: 59.9% of the core, 5,994 scan flops in 4 chains of 1,498
+       to 1,499.
+   * - DR-13
+     - global route of ``top-route-3``
+     - not met as stated: 394 gcell edges end over their adjusted capacity,
+       347 of them on M6, none short of free tracks, and the tightest spot
+       (125% at 358.0, 91.2 um) lies at the lower edge of the spine beside a
+       bank pair. Detailed routing then closed with no marker. The first
+       global route, with cells packed beside the banks, had failed with 8%
+       of the die over capacity.
+   * - DR-14
+     - flat clock figures of ``top-route-3`` (``make layout-checks``)
+     - not met at SS: insertion 653.7 ps (budget 595 ps) and skew 104.9 ps
+       (budget 100 ps); at FF 428.8 ps and 79.0 ps pass. The 16 tile pins
+       spread over 45 ps against 15 ps.
+   * - DR-15
+     - hold on the placed top after the tree, before repair, and the hold
+       buffers of ``top-route-3``
+     - passed for the spine-tile paths: before repair the worst hold was
+       +28.5 ps at FF from the spine into the tiles (2,976 endpoints) and
+       +9.9 ps from the tiles into the spine (1,544), none missing (placement
+       of commit 625a07c). Repair still added 14,770 hold buffers. The 4,880
+       endpoints that missed hold after the tree were the scan inputs of the
+       top's own flops and spine registers; a probe on the earlier placement
+       found 2,026, 897 and 97 of them on scan inputs, spine registers and
+       bank inputs, and none at a tile.
+   * - DR-17
+     - sign-off sdc and clocks, ``top-route-3``
+     - passed at every corner and in both modes.

@@ -80,6 +80,33 @@ are in ps.
      - 8% of the die over capacity, up to 152%
      - not run
      - 742.6 x 247.9 die
+   * - `tile-route-2 <2026-12-22-tile-route-2.rst>`_
+     - tile
+     - sign-off (routed, extracted)
+     - +58.4
+     - 0
+     - +12.3
+     - 0 edges short
+     - 0
+     - 5,101 um2 of cells in 8,055 um2
+   * - `top-route-2 <2026-12-22-top-route-2.rst>`_
+     - top
+     - sign-off, stopped in drc
+     - passed
+     - 0
+     - passed
+     - 402 gcell edges over, none short
+     - 0
+     - 742.6 x 247.9 die, 38.7% placed
+   * - `top-route-3 <2026-12-22-top-route-3.rst>`_
+     - top
+     - sign-off (routed, extracted)
+     - -93.9
+     - -2,503
+     - -17.4
+     - 394 gcell edges over, none short
+     - 0
+     - 742.6 x 247.9 die, 40.3% after the tree
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
