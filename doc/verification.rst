@@ -93,3 +93,32 @@ one flop in the middle of chain 1 from the net before it, so that the chain
 skips a flop. The target exits with 0 only when the trace fails that copy on
 the fork, and the simulator, given the intact tile's chain list, fails chain 1
 and no other.
+
+Reset from X
+------------
+
+``make reset-sim`` runs the top's RTL in the four-state simulator with every
+register at X. It drops ``rst_n`` between two edges, holds it for five edges
+and releases it. The three handshakes must be 0 a tenth of a period after
+``rst_n`` falls and stay 0 until the reset pipeline has ended. From then on,
+with every valid low and the stream data at X, none of ``op_tready``,
+``spin_tready``, ``res_tvalid``, ``res_tlast``, ``res_tuser`` and
+``scan_out`` may be X or Z on any of 600 edges, and ``op_tready`` must rise.
+``res_tdata`` is data and is judged only while ``res_tvalid`` is 1.
+``make reset-sim-broken`` removes the reset of the result valid register from
+a copy of the collector and expects the check to fail on ``res_tvalid``.
+
+Layout checks
+-------------
+
+``make layout-checks`` times the whole routed top flat, one corner a session,
+with the netlist and parasitics of each tile instance (``read_spef -path``).
+It reports the accumulator loop of every instance (setup at SS, hold at FF),
+the worst paths of the whole top, hold between the spine and the tiles, and
+the clock figures of the clock budget in *Specification of Bishkek-Dslash*,
+section Clocking: insertion from the ``clk`` pin to every register, skew over
+all tile registers with common path pessimism removed, and the tile pin and
+in-tile shares. It also counts the SLVT share over 16 tiles and the top's own
+cells. ``make flat-timing-broken`` slows every cell by half and cuts the tile
+parasitics in half, and ``make cell-share-broken`` swaps a tile copy to SLVT;
+each expects its check to fail.
