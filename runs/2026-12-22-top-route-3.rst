@@ -143,7 +143,23 @@ insertion (261 ps) is also longer than the tile's timing view states
 (199 ps at SS), and the tile-to-crossbar paths lose that difference, which
 sign-off, timing the tile by its views, does not see. Both are open.
 
-The drc check had not ended when this record was written.
+The drc check, which ran 56 minutes on 375 of the die's 1,875 windows, found
+two rules broken on the grid's via stacks from M5 to M8::
+
+   FAIL  drc          3 of 5 items passed
+         fail rule/M6.W.2: 1600 of 'Max. vertical width of M6 : 640nm' at (478.24, 130.52)
+         fail rule/V7.M7.EN.1: 386 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+   FAIL  levels       0 of 1 items passed
+         fail dslash_tile: no run of its own has judged this GDS
+   SIGNOFF FAIL dslash_top (not signed off): 24 passed; failed: design, drc, slack,
+         electrical, levels, record
+
+The stacks' M6 and M7 pads are as tall as the M8 straps they meet (1.6 to
+2 um), against the 640 nm that M6 may be, and the V7 cuts sit at their edges.
+The router's own checker does not know these rules. The stacks need fewer cut
+rows, which is not changed yet. The levels miss wants a whole tile run that
+passes on the same GDS and RTL, and the record row a whole top run with
+``--record``; all four are in ``signoff/pending``.
 
 Picture: `top_final.png <pictures/top_final.png>`_ (M1 to M7; the pink mass
 over the middle columns is the M6 and M7 traffic past the bank pairs over both
