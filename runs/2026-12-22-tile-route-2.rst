@@ -82,3 +82,21 @@ command does by default.
 
 Picture: `tile_final.png <pictures/tile_final.png>`_ (cells, M1 to M5 wires and
 the grid).
+
+Whole run after the testbench fix
+---------------------------------
+
+The same tile was signed off again at commit f72357c, with the testbench's
+power-on edge of ``rst_n`` and the armed RTL assertions, as
+``signoff run signoff/dslash_tile.toml -j 4 --record``::
+
+   PASS  gatesim      20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS dslash_tile: 26 passed; not applicable: frozen, macros, antenna,
+         rebuilt, levels, goals, faults, record
+
+The run wrote the tile's row of figures into ``runs/signoff.csv`` (setup
++58.4 ps, hold +12.3 ps, 12.6 mW, 5,100.6 um2 of cells), which later runs are
+held to within 2%.
