@@ -170,6 +170,15 @@ are in ps.
      - 48 gcell edges over, none short
      - 0
      - 12,195 um2 of cells, 184,063 um2 die
+   * - `release-1.0 <2026-12-23-release-1.0.rst>`_
+     - both
+     - sign-off with the release bars, commit 43a21be
+     - -4.9 (sign-off), +14.3 (flat)
+     - -6.1
+     - -18.2 (sign-off), +10.1 (flat)
+     - 48 gcell edges over, none short
+     - 0
+     - 12,195 um2 of cells, 184,063 um2 die
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
