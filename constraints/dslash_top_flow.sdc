@@ -14,12 +14,14 @@ unset_case_analysis [get_ports test_mode]
 set_max_transition 240 [current_design]
 
 # Take the inputs' early side 30 ps before sign-off does. The repair stage
-# reads these constraints before it extracts the wires, so at_mean_arrival
-# picks its reference register on unrouted arrivals, and sign-off picks its
-# own on extracted ones. Given the same reference the two agree on input hold
-# within 2 ps (45.0 against 43.3 ps at FF). On the stock tree the choice cost
-# about 25 ps (5 misses of up to -14.9 ps at FF at commit e877227); on the
-# designed clock the two references differ by 3.5 ps at FF. The margin stays
-# until the stage reads the constraints after extraction.
+# reads these constraints again after extraction, as sign-off does, so both
+# count the budgets from the same reference register. But the sign-off's
+# extraction takes the clock distribution's wide wires at the resistance of
+# minimum-width ones, which delays the top's registers by 55 to 71 ps at FF
+# and widens the derated gap between the reference and the capturing
+# register. Without the margin, sign-off read -8.1 ps of input hold at FF
+# (op_tdata[500] into u_operand_stage.skid_data[500]), where the same
+# constraints on the layout's extraction read +9.4 ps (run top-route-7,
+# trial without the margin).
 set early_inputs [get_ports -filter "direction == input" {op_t* spin_t* res_t* scan_in*}]
 set_input_delay {*}$at_registers -min -30 $early_inputs

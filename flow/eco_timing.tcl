@@ -18,6 +18,10 @@ proc eco_timing_report {title} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+
+  # Read the constraints again on the extracted wires, so that the port
+  # budgets count from the reference register that sign-off picks
+  source $::env(HOOKS_DIR)/constraints.tcl
   sta::redirect_file_append_begin $report
   puts "== $title"
   puts "setup worst slack and total negative slack, ps:"
