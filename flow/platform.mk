@@ -25,3 +25,7 @@ export MIN_ROUTING_LAYER = M2
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Repair
+export PIN_BUFFER_REACH = 10
+export PIN_BUFFER_CELL = BUFx2_ASAP7_75t_L
