@@ -459,11 +459,16 @@ The tile's Liberty views once carried no wire delay, because the timer had
 not been given the extracted wires. The fast view then read the tile's clock
 tree short of flat timing, which hid a hold miss from the spine into the
 tile. Commit 65c24a4 fixed this in ``scripts/write_views.tcl``. With
-the wires, the largest known difference between a view and flat timing is on
-the hold of the tile's ``bkw_valid`` input at FF. The fast view reads
--1.98 ps where flat timing read -1.9 ps (run ``top-route-5``, into
-``gen_tile[8]``). No comparison of every pin of a view against flat timing
-has been made.
+the wires, ``make view-check`` compares every data pin of the 16 instances
+with flat timing. On the layouts of release 1.0 the fast view was optimistic
+on the hold of ``scan_in[3]`` by up to 2.77 ps and of ``scan_in[2]`` by up to
+1.41 ps, because the view lumps their long internal wires into the pin
+capacitance (their hold slack is 52.3 ps or more). The layout now buffers
+such inputs at their pins, and in the trials of run ``top-route-7`` the
+largest difference was +0.66 ps (hold at ``out_valid``, FF) and +0.10 ps
+(setup at ``spw_data[48]``, SS). The view's clock tree tables leave out the
+5% derate of the constraints, so a latency report on the view reads up to
+10.8 ps short at SS, while every path agrees.
 
 The kit's simulation model of ``fakeram_256x64`` ORs each write into the old
 word and starts at X, which breaks the reuse of bank slots. Every simulation

@@ -123,6 +123,19 @@ cells. ``make flat-timing-broken`` slows every cell by half and cuts the tile
 parasitics in half, and ``make cell-share-broken`` swaps a tile copy to SLVT;
 each expects its check to fail.
 
+``make view-check`` holds the tile's Liberty views to flat timing. At each
+corner one session times the top twice on the same netlist, parasitics and
+``func`` constraints, first with each tile as its view and then flat. For
+every instance and every pin but ``clk``, ``scan_en`` and ``test_mode``, it
+takes the worst slack of the paths through the pin, setup at SS and hold at
+FF. The check fails where a view's slack exceeds flat timing's by more than
+1 ps, or where flat timing times a pin that the view does not. The view
+rounds its tables to 0.01 ps, interpolates between slew points and loads the
+top's driver with a lumped capacitance, which together move a slack by a few
+tenths of a picosecond, so 1 ps is allowed. ``make view-check-broken`` lowers
+every setup constraint of the slow view by 10 ps and expects the check to
+fail by about 10 ps.
+
 Mutation survivors
 ------------------
 

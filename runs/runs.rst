@@ -179,6 +179,16 @@ are in ps.
      - 48 gcell edges over, none short
      - 0
      - 12,195 um2 of cells, 184,063 um2 die
+   * - `top-route-7 <2026-12-23-top-route-7.rst>`_
+     - top
+     - trials at 4 threads: constraints read after extraction, pin buffers,
+       view check
+     - +8.3 (flat)
+     - 0
+     - -16.4 (sign-off), +11.4 (flat)
+     - not read
+     - not run
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
