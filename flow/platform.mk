@@ -29,3 +29,6 @@ export SKIP_REPORT_METRICS = 1
 # Repair
 export PIN_BUFFER_REACH = 10
 export PIN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# Delay cells that the hold repairs may use, though the platform bars them
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

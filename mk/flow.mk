@@ -49,8 +49,8 @@ endef
 FLOW_COMMON = flow/platform.mk flow/set_rc.tcl scripts/stamp.sh
 FLOOR_HOOKS = flow/hooks/scan.tcl
 PLACE_HOOKS = flow/hooks/scan.tcl flow/hooks/scan_stitch.tcl flow/hooks/place_finish.tcl
-CTS_HOOKS = flow/hooks/constraints.tcl flow/hooks/cts_finish.tcl flow/hooks/pin_buffers.tcl
-ROUTE_HOOKS = flow/hooks/constraints.tcl
+CTS_HOOKS = flow/hooks/constraints.tcl flow/hooks/cts_finish.tcl flow/hooks/pin_buffers.tcl flow/hooks/hold_cells.tcl
+ROUTE_HOOKS = flow/hooks/constraints.tcl flow/hooks/tile_global_route.tcl flow/hooks/hold_cells.tcl
 
 # Tile
 

@@ -6,6 +6,7 @@
 source $::env(HOOKS_DIR)/constraints.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+source $::env(HOOKS_DIR)/hold_cells.tcl
 repair_timing_helper
 source $::env(HOOKS_DIR)/pin_buffers.tcl
 detailed_placement

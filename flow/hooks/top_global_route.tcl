@@ -1,6 +1,7 @@
 # Top global route settings
 
 source $::env(HOOKS_DIR)/constraints.tcl
+source $::env(HOOKS_DIR)/hold_cells.tcl
 
 # Keep more of M6 and M7 for routes, because the buses pass the banks over
 # the spine and the tile rows on these layers, where nothing else runs but

@@ -64,5 +64,5 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing and the final report read the constraints again with the tree
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/tile_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl
