@@ -189,6 +189,24 @@ are in ps.
      - not read
      - not run
      - not read
+   * - `top-route-8 <2026-12-23-top-route-8.rst>`_
+     - both
+     - make signoff of commit 88d019e: pin buffers, view check
+     - +3.0 (sign-off), +8.3 (flat)
+     - 0
+     - -16.4 (sign-off), +11.4 (flat)
+     - 43 top, 12 tile gcell edges over, none short
+     - 0
+     - 12,127 um2 of cells, 184,063 um2 die
+   * - `top-grt-2 <2026-12-23-top-grt-2.rst>`_
+     - both
+     - global route trials: delay cells for hold, strips, bank stacks
+     - +13.9 (flat, kept trial)
+     - 0
+     - +11.8 (flat, kept trial)
+     - 8 top, 8 tile gcell edges over at best kept, none short
+     - 0 (kept trial)
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
