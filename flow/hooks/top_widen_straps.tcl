@@ -58,4 +58,3 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 940 "Widened $added M9 strap pieces over [llength $pairs] bank pairs."
-source $::env(HOOKS_DIR)/strip_straps.tcl
