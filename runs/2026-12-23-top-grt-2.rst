@@ -8,8 +8,11 @@ of the global route stage (the gcell edges over their adjusted capacity after
 the last reroute); the ones that looked useful went on to GDS and were judged
 by ``make flat-timing`` (and ``make view-check`` for the kept one). Trials at
 4 and 8 threads gave equal figures wherever both were run. No trial reached
-zero overflow at both levels. The kept changes are commits 206231c and
-4daa05b; their whole ``make signoff`` is run ``top-route-9``.
+zero overflow at both levels. The kept changes were commits 206231c and
+4daa05b. No trial ran the sign-off's drop analysis, and the whole
+``make signoff`` of both (run ``top-route-9``) failed the top's static drop at
+6.34% in a strip without straps, so commit 40fbd95 put the strips' straps
+back; run ``top-route-10`` is the whole run with the delay cells alone.
 
 Causes read before the trials
 -----------------------------
@@ -94,12 +97,21 @@ the global route stage; every trial had free tracks on every edge.
      - 6
      - not run
      - not run
-   * - K (kept): E with the strips bounded by the tile rows, 4,224 shapes
+   * - K (kept, then reverted): E with the strips bounded by the tile rows,
+       4,224 shapes
      - 8
      - 8
      - all pass (setup +13.9 ps, hold +11.8 ps, spine to tile +18.7 ps,
        insertion 557.5 ps, skew 91.7 ps, tile pins 329.9 ps with a spread of
-       13.4 ps, tile pin to registers 228.2 ps, views within 0.7 ps of flat)
+       13.4 ps, tile pin to registers 228.2 ps, views within 0.7 ps of flat);
+       the top's static drop failed in sign-off (run ``top-route-9``)
+   * - L (commit 40fbd95): delay cells only in the hold repairs, spine
+       straps in the strips as before
+     - 8
+     - 27
+     - all pass (setup +11.5 ps, hold +9.2 ps, spine to tile +15.4 ps,
+       insertion 549.8 ps, skew 91.6 ps, tile pins 321.8 ps with a spread of
+       13.2 ps, tile pin to registers 228.2 ps, views within 0.6 ps of flat)
 
 With the delay cells free in the hold repairs the tile took 4,441 hold cells
 at the clock tree stage (5,157 buffers before) and its utilization after the
@@ -117,10 +129,13 @@ bands of the bank grid bound it all along the pair.
 What is left
 ------------
 
-Both levels still end global route with 8 gcell edges over the adjusted
-capacity, all with free tracks. At the top they lie over the banks in the
-bands of the bank grid's stacks; at the tile in the strap columns of the
-dense spots. Zero overflow needs more M6 over the banks without moving the
+With the strips' straps back (L), the top ends global route with 27 gcell
+edges over the adjusted capacity and the tile with 8, all with free tracks.
+At the top they lie in the strips at the pairs' outer strap columns and over
+the banks in the bands of the bank grid's stacks; at the tile in the strap
+columns of the dense spots. Clear strips need another way to feed the clock
+buffers that stand in them (straps only where those buffers are, or the
+buffers kept out of the strips), judged by the sign-off's drop analysis. Zero overflow needs more M6 over the banks without moving the
 clock distribution's wires (a grid with its stacks outside the distribution's
 corridors), or a tile placement that keeps the strap columns lighter without
 emptying them. The item stays open in ``signoff/pending``.
