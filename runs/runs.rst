@@ -207,6 +207,25 @@ are in ps.
      - 8 top, 8 tile gcell edges over at best kept, none short
      - 0 (kept trial)
      - not read
+   * - `top-route-9 <2026-12-23-top-route-9.rst>`_
+     - both
+     - make signoff of commit 4daa05b (delay cells for hold, clear strips),
+       stopped after the top's static drop failed at 6.34%
+     - -6.0 (sign-off), +13.9 (flat)
+     - -9.6
+     - -16.1 (sign-off), +11.8 (flat)
+     - 8 top, 8 tile gcell edges over, none short
+     - not read (top drc did not end)
+     - tile 4,971 um2 of cells
+   * - `top-route-10 <2026-12-23-top-route-10.rst>`_
+     - both
+     - make signoff of commit 40fbd95: delay cells for hold
+     - +11.5 (sign-off), +11.5 (flat)
+     - 0
+     - -14.2 (sign-off), +9.2 (flat)
+     - 27 top, 8 tile gcell edges over, none short
+     - 0
+     - 11,177 um2 of cells, 184,063 um2 die
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
