@@ -351,22 +351,30 @@ December 2026. The run records in ``runs/`` hold the reports.
      - passed: 59.9% of the core, 5,994 scan flops in 4 chains of 1,498
        to 1,499.
    * - DR-13
-     - global route of ``top-route-3``, ``top-route-5`` and ``top-route-6``,
-       and the trials of ``top-grt-1``
-     - not met: in ``top-route-6`` 48 gcell edges end over their adjusted
-       capacity at the top and 14 at the tile, none short of tracks, against
-       49 (one short) in ``top-route-5`` and 394 in ``top-route-3``. Four
-       trials of the rows, straps and fences beside the bank pairs moved the
-       overflow but did not remove it. Detailed routing closed with no
-       marker in every run.
+     - global route of ``top-route-3``, ``top-route-5``, ``top-route-6``,
+       ``top-route-8``, ``top-route-9`` and ``top-route-10``, and the trials
+       of ``top-grt-1`` and ``top-grt-2``
+     - not met: in ``top-route-10`` 27 gcell edges end over their adjusted
+       capacity at the top and 8 at the tile, none short of tracks, against
+       43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
+       short) in ``top-route-5`` and 394 in ``top-route-3``. The delay cells
+       for hold repair removed part of them. Taking the spine's straps out of
+       the strips beside the bank pairs brought the top to 8, but failed the
+       top's static drop (6.34%, run ``top-route-9``) and was reverted. The
+       rest lie in the strips and over the banks in the bands of the bank
+       grid's via stacks, and in the tile's strap columns. Fourteen other
+       trials moved the overflow but did not remove it. Detailed routing
+       closed with no marker in every run.
    * - DR-14
-     - flat clock figures of ``top-route-5`` and ``top-route-6``
-       (``make flat-timing``), and the clock trials of ``top-route-4`` and
-       ``top-clock-1``
+     - flat clock figures of ``top-route-5``, ``top-route-6`` and
+       ``top-route-10`` (``make flat-timing``), and the clock trials of
+       ``top-route-4`` and ``top-clock-1``
      - passed in ``top-route-6`` with the designed distribution: at SS
        565.4 ps to the tile registers and 533.4 ps to the top's, skew
        87.9 ps, tile pins within 328.0 to 338.7 ps; at FF 365.0 ps, 345.8 ps
-       and 61.0 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
+       and 61.0 ps. Passed again in ``top-route-10``: at SS 549.8 ps,
+       513.2 ps and 91.6 ps, tile pins within 308.6 to 321.8 ps; at FF
+       349.6 ps, 326.5 ps and 59.9 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
        and 126.5 ps at SS. The sign-off's extraction takes the
        distribution's wide wires at minimum width and puts the tile pins
        70 ps later at SS, which is listed as a fault of the tool.
