@@ -15,8 +15,11 @@ source $::env(ROUTER_CLOCK_TCL)
 # Route the clock distribution ahead of all other nets. Routed together, the
 # crossbar's buses took the tracks over the banks, and the distribution's
 # wide wires went round the banks on M2 to M5. The flow's first full
-# global_route call is therefore done in two passes, the distribution alone
-# and then every other net around it.
+# global_route call is therefore done in three passes: the distribution
+# alone, then the register trees around it, then every other net. With the
+# register trees in the first pass, the distribution's routes followed their
+# placement, and a change of the straps beside the banks moved the spread of
+# the tile clock pins from 13.2 to 16.5 ps.
 source $::env(HOOKS_DIR)/clock_nets.tcl
 rename global_route stock_global_route
 proc global_route {args} {
@@ -25,15 +28,26 @@ proc global_route {args} {
   }
   rename global_route {}
   rename stock_global_route global_route
+  set trees {}
   set others {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![routed_first $net]} {
-      $net setSpecial
+    if {[$net isSpecial] || [distribution_net $net]} {
+      continue
+    }
+    $net setSpecial
+    if {[routed_first $net]} {
+      lappend trees $net
+    } else {
       lappend others $net
     }
   }
-  utl::info FLW 978 "Clock: routing the distribution before [llength $others] other nets."
+  utl::info FLW 978 "Clock: routing the distribution before [llength $trees] register tree nets and [llength $others] other nets."
   global_route -allow_congestion
+  global_route -start_incremental
+  foreach net $trees {
+    $net clearSpecial
+  }
+  global_route -end_incremental
   global_route -start_incremental
   foreach net $others {
     $net clearSpecial
