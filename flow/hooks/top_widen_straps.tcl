@@ -58,3 +58,6 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 940 "Widened $added M9 strap pieces over [llength $pairs] bank pairs."
+
+# Thin the stacks where the spine's nets cross the bank pairs
+source $::env(HOOKS_DIR)/bank_crossings.tcl

@@ -37,6 +37,11 @@ export PDN_TCL = $(HOOKS_DIR)/top_pdn.tcl
 # Put a VDD and VSS pair of M5 straps in every 20th gap between tile pins
 export STRAP_PITCH_PINS = 20
 export POST_PDN_TCL = $(HOOKS_DIR)/top_widen_straps.tcl
+# Thin the bank grid's stacks to every other M8 row of each net, 5.4 um
+# apart, except within 4 um of the spine's center line, where the clock
+# distribution runs
+export BANK_STACK_ROW_PITCH = 5.4
+export BANK_STACK_KEEP = 4
 
 # Scan
 # The plan bounds only the tile's chains. The top's four chains take all of
