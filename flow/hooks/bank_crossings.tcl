@@ -133,4 +133,4 @@ set removed [lsort -unique $removed]
 foreach sbox $removed {
   odb::dbSBox_destroy $sbox
 }
-utl::info FLW 986 "Took [llength $removed] strap and stack shapes out of [llength $strips] strips and off [llength $banks] banks."
+utl::info FLW 987 "Took [llength $removed] strap and stack shapes out of [llength $strips] strips and off [llength $banks] banks."
