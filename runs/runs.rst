@@ -226,6 +226,16 @@ are in ps.
      - 27 top, 8 tile gcell edges over, none short
      - 0
      - 11,177 um2 of cells, 184,063 um2 die
+   * - `top-grt-3 <2026-12-23-top-grt-3.rst>`_
+     - both
+     - global route trials: three routing passes for the clock, stacks
+       beside and over the banks, tile flops off the strap pairs
+     - +11.3 (flat, kept trial)
+     - 0
+     - +11.0 (flat, kept trial)
+     - 4 top, 8 tile gcell edges over in the kept trial, none short
+     - 0 (kept trial, router)
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
