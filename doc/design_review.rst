@@ -266,7 +266,9 @@ build that was signed off.
      - Every clock net is routed ahead of the other nets, in global and in
        detailed routing, so that the routed trees keep the delays they were
        built with. The fallback is gone, and a register tree that comes late
-       is reported.
+       is reported. Since run ``top-route-11`` the distribution is routed
+       alone before the register trees, because in one pass with them its
+       routes moved with their placement (run ``top-grt-3``).
      - flat clock figures, insertion to the top's registers at SS and FF
    * - DR-21
      - ``op_tvalid`` to ``u_operand_stage.beat_data[511]`` missed setup by
@@ -352,29 +354,35 @@ December 2026. The run records in ``runs/`` hold the reports.
        to 1,499.
    * - DR-13
      - global route of ``top-route-3``, ``top-route-5``, ``top-route-6``,
-       ``top-route-8``, ``top-route-9`` and ``top-route-10``, and the trials
-       of ``top-grt-1`` and ``top-grt-2``
-     - not met: in ``top-route-10`` 27 gcell edges end over their adjusted
+       ``top-route-8``, ``top-route-9``, ``top-route-10`` and
+       ``top-route-11``, and the trials of ``top-grt-1`` to ``top-grt-3``
+     - not met: in ``top-route-11`` 4 gcell edges end over their adjusted
        capacity at the top and 8 at the tile, none short of tracks, against
-       43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
+       27 and 8 in ``top-route-10``, 43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
        short) in ``top-route-5`` and 394 in ``top-route-3``. The delay cells
        for hold repair removed part of them. Taking the spine's straps out of
        the strips beside the bank pairs brought the top to 8, but failed the
-       top's static drop (6.34%, run ``top-route-9``) and was reverted. The
-       rest lie in the strips and over the banks in the bands of the bank
-       grid's via stacks, and in the tile's strap columns. Fourteen other
-       trials moved the overflow but did not remove it. Detailed routing
-       closed with no marker in every run.
+       top's static drop (6.34%, run ``top-route-9``) and was reverted.
+       Every other row of the bank grid's stacks and the outermost strap
+       column of each strip came out in ``top-route-11``, with the drop
+       unchanged at 1.80%. The top's 4 edges lie in the strips at the next
+       strap column, the tile's 8 in its strap columns, where a trial that
+       moved the flops off the strap pairs reached 0 but put the tile tree
+       0.8 ps over its 230 ps. Detailed routing closed with no marker in
+       every run.
    * - DR-14
-     - flat clock figures of ``top-route-5``, ``top-route-6`` and
-       ``top-route-10`` (``make flat-timing``), and the clock trials of
+     - flat clock figures of ``top-route-5``, ``top-route-6``,
+       ``top-route-10`` and ``top-route-11`` (``make flat-timing``), and the clock trials of
        ``top-route-4`` and ``top-clock-1``
      - passed in ``top-route-6`` with the designed distribution: at SS
        565.4 ps to the tile registers and 533.4 ps to the top's, skew
        87.9 ps, tile pins within 328.0 to 338.7 ps; at FF 365.0 ps, 345.8 ps
        and 61.0 ps. Passed again in ``top-route-10``: at SS 549.8 ps,
        513.2 ps and 91.6 ps, tile pins within 308.6 to 321.8 ps; at FF
-       349.6 ps, 326.5 ps and 59.9 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
+       349.6 ps, 326.5 ps and 59.9 ps. Passed in ``top-route-11``, with the
+       distribution routed alone: at SS 562.3 ps, 525.8 ps and 92.5 ps,
+       tile pins within 321.7 to 334.3 ps; at FF 361.8 ps, 342.5 ps and
+       60.8 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
        and 126.5 ps at SS. The sign-off's extraction takes the
        distribution's wide wires at minimum width and puts the tile pins
        70 ps later at SS, which is listed as a fault of the tool.

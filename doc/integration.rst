@@ -9,12 +9,13 @@ inputs (operands and spinors) and take its results from a third. The ports,
 the streams and their protocol are defined in *Interface of Bishkek-Dslash*,
 and the design in *Specification of Bishkek-Dslash*.
 
-In run ``top-route-10`` the tile passed the sign-off, with setup met by
+In run ``top-route-11`` the tile passed the sign-off, with setup met by
 +77.3 ps at SS and hold by +13.5 ps at FF. The top passed every sign-off check
-but slack, which misses at the tile pins because the sign-off's extraction
+that ended but slack (the run was stopped before the top's drc ended, which
+passed in run ``top-route-10``), which misses at the tile pins because the sign-off's extraction
 takes the wide clock wires at minimum width (see Open items). Flat timing of
-the whole top on the layout's extraction met setup by +11.5 ps at SS and hold
-by +9.2 ps at FF, and its LVS was clean.
+the whole top on the layout's extraction met setup by +11.3 ps at SS and hold
+by +11.0 ps at FF, and its LVS was clean.
 
 Outline and pins
 ----------------
@@ -26,10 +27,10 @@ from 93.96 um to 153.90 um above the lower die edge. The upper row is placed
 mirrored, so that every tile turns its pins to the spine. The banks stand in
 four back-to-back pairs over the four middle columns.
 
-.. image:: ../runs/pictures/top-route-10/top_final.png
+.. image:: ../runs/pictures/top-route-11/top_final.png
    :width: 480px
 
-The picture shows the routed top of run ``top-route-10`` (M1 to M7), with the
+The picture shows the routed top of run ``top-route-11`` (M1 to M7), with the
 stream pins at both ends of the spine.
 
 The top routes its signals on M1 to M7 and carries power on M8 and M9. Its
@@ -98,14 +99,16 @@ gives:
 
 The trunk and the H-tree are fixed cells and wires on M6 and M7, at 0.16 um
 width and 0.08 um spacing, and are placed before the tree builder runs. The
-clock reaches the tile pins in six stages. Every clock net is routed ahead of
-the other nets. The register trees are balanced to the tile registers and
+clock reaches the tile pins in six stages. The distribution is routed alone
+first, then the register trees, then every other net, in global and in
+detailed routing, so that the distribution's routes do not follow the
+placement of the register trees. The register trees are balanced to the tile registers and
 never later: a root would be delayed by BUFx12 stages while its latest
 register stays no later than the latest tile register at SS. In run
-``top-route-10`` one half's tree took one delay stage (its latest register
-from 434.2 to 460.8 ps at the tree stage, against 462.3 ps at the first tile
-register), and in flat timing the trees ended 36.6 ps before the tile
-registers at SS and 23.1 ps before them at FF.
+``top-route-11`` neither half's tree took a delay stage (their latest
+registers at 453.2 and 446.8 ps at the tree stage, against 463.1 ps at the
+first tile register), and in flat timing the trees ended 36.5 ps before the
+tile registers at SS and 19.3 ps before them at FF.
 
 Insertion is the late arrival from the ``clk`` pin at a register. Skew is the
 latest late arrival less the earliest early arrival over all tile registers,
@@ -113,7 +116,7 @@ with common path pessimism removed. Both are read at SS and FF from flat
 timing of the whole top, which times every tile instance on its own netlist
 and parasitics. The limits are 595 ps of insertion and 100 ps of skew at both
 corners, and their split is given in *Specification of Bishkek-Dslash*,
-section Clock budget. The figures below were measured in run ``top-route-10``.
+section Clock budget. The figures below were measured in run ``top-route-11``.
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +126,20 @@ section Clock budget. The figures below were measured in run ``top-route-10``.
      - FF (ps)
      - limit (ps)
    * - insertion to the tile registers
-     - 549.8
-     - 349.6
+     - 562.3
+     - 361.8
      - 595
    * - insertion to the top's registers
-     - 513.2
-     - 326.5
+     - 525.8
+     - 342.5
      - 595
    * - skew over the tile registers
-     - 91.6
-     - 59.9
+     - 92.5
+     - 60.8
      - 100
    * - arrival at the 16 tile clock pins, earliest to latest
-     - 308.6 to 321.8
-     - 201.2 to 209.4
+     - 321.7 to 334.3
+     - 213.9 to 221.5
      - latest 340, spread 15 (budget shares)
 
 The port budgets count from the mean clock arrival at the top's registers,
@@ -290,7 +293,7 @@ that.
 
 The last step shows that a reset frees the bank slots. Each step waits until
 its own run's packet has been taken. The run passed in the sign-off's bench of
-run ``top-route-10``.
+run ``top-route-11``.
 
 Scan
 ----
@@ -314,12 +317,12 @@ their order.
      - ``4k + j``
      - M7, on the die edge beside tile ``k``
      - at most 1,500 flops. They held 1,498 and 1,499 of the tile's 5,994
-       flops (run ``top-route-10``).
+       flops (run ``top-route-11``).
    * - top, chain ``j`` (0 to 3)
      - ``4*NUM_TILES + j``
      - M4 and M6, on the west edge
      - at most 4,000 flops. They held 3,655 and 3,656 flops (run
-       ``top-route-10``).
+       ``top-route-11``).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` at 1 and run
 ``clk`` at 100 MHz. ``test_mode`` opens every clock gate. The longest chain
@@ -328,7 +331,7 @@ sets the load time, at most 4,000 shifts or 40 us. In mode ``func`` both
 
 ``make scan-sim`` traces the chains of both final netlists and shifts a
 pattern through every chain in the four-state simulator. In run
-``top-route-10`` it passed on the 4 tile chains and the 68 top chains.
+``top-route-11`` it passed on the 4 tile chains and the 68 top chains.
 ``make scan-sim-broken`` skips a flop in a copy of a tile chain, and passes
 only when both the trace and the shift fail on that chain.
 
@@ -366,18 +369,18 @@ inside a tile, and the two add.
      - 0.5%
      - 0.39%
      - 0.28%
-     - ``top-route-10``
+     - ``top-route-11``
    * - ``dslash_top``, fed from the bumps
      - 2.5%
      - 1.80% (estimate)
      - 1.50% (estimate)
-     - ``top-route-10``
+     - ``top-route-11``
 
 The top's analysis draws each tile's current at the tile's own 12.2 mW and
 takes each SRAM as 4 mW, 32 mW for the eight banks. The 4 mW is an
 assumption of the specification, not a measured figure, so the top's drop is
-an estimate. The sign-off put the block at 305.4 mW on the workload at TT
-(run ``top-route-10``, estimate), and a tile at 12.2 mW.
+an estimate. The sign-off put the block at 305 mW on the workload at TT
+(run ``top-route-11``, estimate), and a tile at 12.2 mW.
 
 Views
 -----
@@ -386,7 +389,7 @@ Views
 ``$(BUILD)/views`` from the signed-off layouts, and reads each back with a
 tool that did not write it. ``make signoff`` runs it after the sign-off. In
 run ``top-route-10`` it wrote and read back every view of both levels in
-16 minutes.
+16 minutes. Run ``top-route-11`` was stopped before it reached the views.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +469,8 @@ with flat timing. On the layouts of release 1.0 the fast view was optimistic
 on the hold of ``scan_in[3]`` by up to 2.77 ps and of ``scan_in[2]`` by up to
 1.41 ps, because the view lumps their long internal wires into the pin
 capacitance (their hold slack is 52.3 ps or more). The layout now buffers
-such inputs at their pins, and in run ``top-route-10`` the largest difference
-was +0.6 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
+such inputs at their pins, and in run ``top-route-11`` the largest difference
+was +0.5 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
 ``spw_data[51]``, SS). The view's clock tree tables leave out the
 5% derate of the constraints, so a latency report on the view reads up to
 10.8 ps short at SS, while every path agrees.
@@ -498,10 +501,10 @@ them as estimates.
      - ``top-route-6``
    * - static drop at the top, with each SRAM taken as 4 mW
      - 1.80% on VDD, 1.50% on VSS
-     - ``top-route-10``
+     - ``top-route-11``
    * - total power on the workload at TT
-     - 305.4 mW
-     - ``top-route-10``
+     - 305 mW
+     - ``top-route-11``
 
 Because the banks have no layout in the kit, the top's GDS holds them as
 empty cells. You must place the real macro layout in your chip's GDS, and the
@@ -510,7 +513,7 @@ DRC and LVS of the banks themselves rest with you.
 Open items
 ----------
 
-These were open after run ``top-route-10``. The first three are listed in
+These were open after run ``top-route-11``. The first three are listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -528,21 +531,21 @@ These were open after run ``top-route-10``. The first three are listed in
        and 80 ps late at FF. Flat timing on the layout's extraction stands in
        and passes. If your timer extracts the wide wires the same way, expect
        these misses at the tile pins.
-     - hold -14.2 ps at FF into the tiles (248 endpoints), setup met
-       (+11.5 ps at SS); flat timing +9.2 ps and +11.5 ps
-     - ``top-route-10``
+     - hold -11.6 ps at FF into the tiles (196 endpoints), setup met
+       (+4.9 ps at SS); flat timing +11.0 ps and +11.3 ps
+     - ``top-route-11``
    * - global route overflow. Detailed routing closes with no marker.
-     - 27 gcell edges over at the top, 8 at the tile, none short of tracks
-     - ``top-grt-1``, ``top-grt-2``, ``top-route-10``
+     - 4 gcell edges over at the top, 8 at the tile, none short of tracks
+     - ``top-grt-2``, ``top-grt-3``, ``top-route-11``
    * - mutation survivor 25 (see *Verification*, section
        Mutation survivors), which neither a test nor a proof decides
      - 1 of the 6 survivors of the sign-off's mutant check
-     - ``top-route-6``; still a survivor in ``top-route-10``
+     - ``top-route-6``; still a survivor in ``top-route-11``
    * - the tile's own clock tree is the stock builder's with a buffer list; a
        planned tree was tried and left the skew inside a tile worse
      - 228.2 ps of insertion of the 230 ps budget, 21.4 ps of late spread
        at SS
-     - ``top-route-10``
+     - ``top-route-11``
    * - the flow's input hold margin of 30 ps. It stands in for the sign-off's
        extraction of the wide clock wires, which moves the reference register
        of the port budgets later at FF than the layout's extraction does

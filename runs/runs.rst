@@ -236,6 +236,17 @@ are in ps.
      - 4 top, 8 tile gcell edges over in the kept trial, none short
      - 0 (kept trial, router)
      - not read
+   * - `top-route-11 <2026-12-24-top-route-11.rst>`_
+     - both
+     - make signoff of commit dde8af4: three routing passes for the clock,
+       thinner stacks at the bank pairs; stopped before the top's drc and
+       the views ended
+     - +4.9 (sign-off), +11.3 (flat)
+     - 0
+     - -11.6 (sign-off), +11.0 (flat)
+     - 4 top, 8 tile gcell edges over, none short
+     - not judged at the top (drc stopped), 0 at the tile
+     - tile 4,971 um2 of cells
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
