@@ -91,7 +91,7 @@ tile-cts: tile-place
 	  $(FLOW_TILE_RESULTS)/4_cts.odb)
 
 tile-grt: tile-cts
-	$(call stage,$(FLOW_OUT)/tile/grt.stamp,$(FLOW_OUT)/tile/cts.stamp $(ROUTE_HOOKS), \
+	$(call stage,$(FLOW_OUT)/tile/grt.stamp,$(FLOW_OUT)/tile/cts.stamp $(ROUTE_HOOKS) flow/hooks/pair_relief.tcl, \
 	  $(call orfs,tile) do-grt, \
 	  $(FLOW_TILE_RESULTS)/5_1_grt.odb)
 

@@ -2,3 +2,4 @@
 
 source $::env(HOOKS_DIR)/constraints.tcl
 source $::env(HOOKS_DIR)/hold_cells.tcl
+source $::env(HOOKS_DIR)/pair_relief.tcl

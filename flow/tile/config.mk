@@ -65,4 +65,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing and the final report read the constraints again with the tree
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/tile_global_route.tcl
+# Cells with M2 wiring are moved off the strap pairs beside a gcell edge
+# over capacity, within about a gcell across and five rows along it
+export PAIR_RELIEF_REACH_X = 0.6
+export PAIR_RELIEF_REACH_Y = 1.35
+export PAIR_RELIEF_ROUNDS = 4
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl
