@@ -247,6 +247,16 @@ are in ps.
      - 4 top, 8 tile gcell edges over, none short
      - not judged at the top (drc stopped), 0 at the tile
      - tile 4,971 um2 of cells
+   * - `top-grt-4 <2026-12-24-top-grt-4.rst>`_
+     - both
+     - global route trials: tile flops off the strap pairs beside the edges
+       over capacity, rail and M5 to M8 stacks at the top's strips
+     - +11.1 (flat, kept trial)
+     - 0
+     - +11.1 (flat, kept trial)
+     - 8 top, 0 tile gcell edges over in the kept trial, none short
+     - 0 (kept trial, router)
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
