@@ -71,6 +71,103 @@ arithmetic that wraps:
 
 A shift of 16 gives 0 for every value of the field.
 
+Bank arbitration
+----------------
+
+The grant order of the bank arbiters changes no port unless a word is late,
+and the testbench must not reach inside the design, because it also runs
+against the flat netlists. The arbitration is therefore checked by a module of
+its own, ``bank_arbitration_check`` in ``tb/checks/``, which is bound into
+``dslash_bank_controller`` in a separate build. Its ports take the
+controller's signals of the same names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``clk``
+     - one check at every rising edge with ``step`` asserted
+   * - ``reset``
+     - stops the check until the next run start
+   * - ``run_start``, ``lag_tile``
+     - clear the word counts and take the tile of the run's first round
+   * - ``request``, ``request_bank``
+     - read request of each tile and the bank it asks for
+   * - ``write_bank``
+     - one-hot bank of the step's write
+   * - ``bank_grant``
+     - grant of each bank to the tiles
+
+In every step the requests of a bank are the tiles that assert ``request``
+with ``request_bank`` set to that bank, and there are none when the step's
+write takes the bank. The check expects a one-hot grant to the requesting tile
+whose round started earliest, and no grant without a request. The round of a
+request comes from the words already granted to the tile, 48 words a round,
+counted from the tile's first round at or after the lag ``L``. Round ``r``
+runs on tile ``r mod NUM_TILES`` and rounds start in the order of ``r``, so
+the earliest round is the lowest ``r``. A tile that asks for a round that has
+not started yet ranks behind every round that has. The controller receives
+only ``lag_tile``, the lag modulo ``NUM_TILES``, so the check numbers the
+rounds from ``lag_tile`` instead of ``L``. This lowers every round by the same
+multiple of ``NUM_TILES`` and keeps their order. The check does not read the
+controller's oldest-round pointer.
+
+A wrong grant is reported by ``$error`` with the bank, the run step, the
+requests with the round of each tile, the grant and the expected grant. The
+simulator used by ``make sim`` stops at the first. At the end of the
+simulation the check prints its count, for example
+``bank arbitration: 3072 grants checked, 0 errors``. This line follows the
+testbench's ``BENCH PASS``, and the run verdict passes over it.
+
+You run ``make arbitration-check`` to build the testbench with the bound check
+in ``build/arbitration/sim`` and run the run list. Every run must pass, and its
+log must hold the count line with more than 0 grants and 0 errors. A log
+without the line fails. ``make arbitration-check-broken`` builds the same
+testbench on a copy of the arbiter and the controller in which bank 6 leaves
+tile 3 out of its onward requests (mutant 25 below). Every run must stop on
+the check's error for bank 6. The two targets gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grants checked
+     - first wrong grant of the broken copy (run step)
+   * - ``fullrate``
+     - 6144
+     - 1085
+   * - ``workload``
+     - 49152
+     - 1949
+   * - ``boundary``
+     - 10752
+     - 1085
+   * - ``rounding``
+     - 6912
+     - 455
+   * - ``backtoback``
+     - 3072
+     - 455
+   * - ``reset``
+     - 27780
+     - 1085
+   * - ``gaps``, seed 1
+     - 12288
+     - 1085
+   * - ``largest``, seed 1
+     - 49152
+     - 2138
+   * - ``random``, seed 2
+     - 6144
+     - 644
+   * - ``random``, seed 3
+     - 6144
+     - 644
+
+Each build takes about 2.5 minutes on 2 threads. The ten runs then take about
+30 s with the design and 5 s with the broken copy.
+
 Scan shift
 ----------
 
@@ -174,7 +271,8 @@ on a proof.
      - not observable
    * - 25
      - the read arbiter of bank 6 leaves tile 3 out of the onward requests
-     - not observable (schedule model, no proof)
+     - not observable at the ports (schedule model, no proof), caught by
+       ``make arbitration-check`` (a hand-made copy fails all 10 runs)
    * - 26
      - ``error_east`` is set to 1 instead of 0 while ``reset_middle`` holds
      - not observable
@@ -242,8 +340,15 @@ reports. With the mutant the least slack is 3 steps (8x2x2x6), and no lattice
 has a late word. The run list does reach the change. A probe that formed the
 mutant's grant beside the design's found them different in bank 6 on 2
 (``backtoback``) to 160 (``workload``) steps of each run, and the mutant
-passes every run. No formal proof covers it, because the slack is a property
-of the whole schedule, not of the arbiter.
+passed every run. No formal proof covers it, because the slack is a property
+of the whole schedule, not of the arbiter. The sign-off's own testbench cannot
+see the mutant, because that testbench may not reach inside the design and the
+mutant changes no port. The bank arbitration check that
+``make arbitration-check`` binds into the controller does see it. A hand-made
+copy of the mutant fails all 10 runs of the run list on bank 6
+(``make arbitration-check-broken``). In ``backtoback``, for example, tiles 3
+(round 19) and 5 (round 21) of ``small2`` ask for bank 6 at run step 455, and
+the copy grants tile 5.
 
 **Mutant 26.** ``reset_east`` is ``reset_middle`` one cycle later, so every
 cycle in which the mutant drives ``error_east`` to 1 is a reset cycle of the

@@ -22,7 +22,8 @@ signoff:
 
 # The project's own checks of the layouts, each with its broken input
 OWN_CHECKS = floorplan-check floorplan-check-broken scan-sim scan-sim-broken reset-sim reset-sim-broken \
-  flat-timing flat-timing-broken view-check view-check-broken cell-share cell-share-broken mutant-proofs
+  flat-timing flat-timing-broken view-check view-check-broken cell-share cell-share-broken mutant-proofs \
+  arbitration-check arbitration-check-broken
 
 own-checks:
 	@status=0; failed=; \

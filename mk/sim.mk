@@ -26,8 +26,10 @@ $(SIM_BENCH): $(SIM_SOURCES)
 
 # Run every line of the run list from the project's root and time it. A run
 # passes when its last line, past the simulator's own closing report, is
-# BENCH PASS and it exits with 0.
-# $(call sim_runs,LOG_DIR,COMMAND)
+# BENCH PASS and it exits with 0. A check bound into the design prints its
+# closing report after the testbench has finished, so lines that match
+# LATE_LINES are passed over as well.
+# $(call sim_runs,LOG_DIR,COMMAND[,LATE_LINES])
 define sim_runs
 	@mkdir -p $(1)
 	@failed=0; count=0; all_start=$$(date +%s%N); \
@@ -38,7 +40,7 @@ define sim_runs
 	  start=$$(date +%s%N); \
 	  $(2) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v '^- ' $$log $(if $(3),| grep -v '$(3)') | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=PASS; \
 	  else \
