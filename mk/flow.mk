@@ -143,7 +143,7 @@ top-import: tile-views $(FLOW_TOP_NETLIST)
 top-floorplan: top-import
 	$(call stage,$(FLOW_OUT)/top/floorplan.stamp,$(FLOW_OUT)/top/import.stamp $(FLOOR_HOOKS) \
 	  flow/hooks/top_outline.tcl flow/hooks/top_floorplan.tcl flow/hooks/top_pdn.tcl $(ROUTER_TOP_TCL) \
-	  flow/hooks/top_widen_straps.tcl flow/hooks/bank_crossings.tcl flow/hooks/straps.tcl, \
+	  flow/hooks/top_widen_straps.tcl flow/hooks/bank_crossings.tcl flow/hooks/straps.tcl flow/hooks/strip_blockages.tcl, \
 	  $(call orfs,top) do-floorplan, \
 	  $(FLOW_TOP_RESULTS)/2_floorplan.odb)
 

@@ -73,7 +73,8 @@ foreach inst [concat $tiles $banks] {
 
 # Keep cells out of the strips between each bank pair and the tile rows,
 # because the tile pins under the pair and the buses past it need all the
-# tracks there. Repair buffers may still go in.
+# tracks there. The tap cells' stage adds hard blockages over the same
+# strips, which keep repair buffers out too.
 set strip_halo $::env(BANK_STRIP_HALO)
 foreach pair {0 1 2 3} {
   set left [lindex $banks [expr {2 * $pair}]]

@@ -52,6 +52,7 @@ export SCAN_CHAIN_LIMIT = 4000
 # Stage hooks
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/top_floorplan.tcl
+export POST_TAPCELL_TCL = $(HOOKS_DIR)/strip_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_finish.tcl
 
