@@ -257,6 +257,16 @@ are in ps.
      - 8 top, 0 tile gcell edges over in the kept trial, none short
      - 0 (kept trial, router)
      - not read
+   * - `top-grt-5 <2026-12-24-top-grt-5.rst>`_
+     - top
+     - global route trials: the repair buffers kept out of the strips by
+       hard blockages, nets on M6 and M7, thinner M5 to M8 stacks
+     - +11.5 (flat, kept trial)
+     - 0
+     - +11.6 (flat, kept trial)
+     - 1 top gcell edge over in the kept trial, none short
+     - 0 (kept trial, router)
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
