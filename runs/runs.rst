@@ -257,6 +257,16 @@ are in ps.
      - 8 top, 0 tile gcell edges over in the kept trial, none short
      - 0 (kept trial, router)
      - not read
+   * - `top-route-12 <2026-12-24-top-route-12.rst>`_
+     - both
+     - make signoff of commit 3aea07d: the tile's flops off the strap pairs
+       beside edges over capacity
+     - -4.1 (sign-off), +11.1 (flat)
+     - -4.1 (sign-off)
+     - -12.8 (sign-off), +11.1 (flat)
+     - 8 top, 0 tile gcell edges over, none short
+     - 0 at both levels (sign-off drc)
+     - tile 4,971, top 11,299 um2 of cells
    * - `top-grt-5 <2026-12-24-top-grt-5.rst>`_
      - top
      - global route trials: the repair buffers kept out of the strips by
