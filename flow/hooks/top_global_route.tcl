@@ -9,6 +9,18 @@ source $::env(HOOKS_DIR)/hold_cells.tcl
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
+# Keep the buffers at the input pins. They are put in by hand after the
+# tree, and timing repair here took the one of spin_tvalid out, which left
+# the port driving logic directly (run top-route-13).
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match pin_buffer_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+    incr kept
+  }
+}
+utl::info FLW 993 "Kept $kept pin buffers from timing repair."
+
 # Hold the clock distribution to its layers
 source $::env(ROUTER_CLOCK_TCL)
 
