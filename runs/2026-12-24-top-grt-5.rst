@@ -96,7 +96,7 @@ Trials
 B, C and D show that forcing nets onto M6 and M7 moves the overflow to
 places where the grid's M6 pads leave few tracks. E and F raise the M6
 capacity at the stacks but change the grid, which only a sign-off run of
-drc and ir would judge. H1 removes the cause in the strips. A first hard
+drc and ir would judge. H1 removes the repair chains from the strips. A first hard
 blockage over whole strips stopped detailed placement with DPL-0033, since
 the tap and end cells in the strips are fixed and may not lie under a hard
 blockage, so the blockages cover each row between those cells (397 row
@@ -148,11 +148,26 @@ plan gives them.
      - 3,104 and 2,497
      -
 
+A last trial on top of H1 (J) took every strap column, with its rail
+stacks and its stacks to M8, out of the strips, which now hold no cell that
+draws current. It ended with 1 edge too (9, 9, 2, 1), at (535.8, 100.3) um in
+the spine beside the fourth pair, after a first route with 9 edges in the
+spine between the pairs and over the banks. The spine's horizontal tracks
+are near their adjusted capacity along its whole length, so a change in one
+place moves the last edge to another. J was not kept.
+
 What is left
 ------------
 
-The trial ran at 4 threads, and the whole run at 8 threads of commit
-5fff25c (run ``top-route-13``) gives the figures that count. The edge over
-the tile's pin field stays in ``signoff/pending`` if that run leaves it. The
+The whole run of commit 5fff25c at 8 threads (run ``top-route-13``) ended
+its global route with the same counts as H1 (1, 6, 2, 1) and the same edge.
+In that run, repair at the global route took out the pin buffer of
+``spin_tvalid``, which failed the sign-off's port buffer check. Commit
+d61bc40 keeps the pin buffers from repair, and a global route of that
+commit from the clock tree database of ``top-route-13`` ended with 1, 8, 5
+and 7 edges. With the spine's tracks this close to their capacity, the count
+at the end moves between 1 and 9 with small changes of the repair, as the
+trials above show, and a single count does not rank two changes. The strips
+now hold no repair chain, but the saturation along the spine stays. The
 trials E and F are not built further: a grid with thinner stacks needs the
 sign-off's drc and drop checks before it can be judged.

@@ -277,6 +277,17 @@ are in ps.
      - 1 top gcell edge over in the kept trial, none short
      - 0 (kept trial, router)
      - not read
+   * - `top-route-13 <2026-12-24-top-route-13.rst>`_
+     - both
+     - make signoff of commit 5fff25c: no cell in the strips; the top's
+       electrical check failed (``spin_tvalid`` lost its pin buffer in
+       repair), stopped before drc and the views
+     - +11.5 (flat)
+     - 0 (sign-off)
+     - -13.5 (sign-off), +11.6 (flat)
+     - 1 top, 0 tile gcell edges over, none short
+     - 0 at the tile (sign-off drc), not judged at the top
+     - tile 4,971 um2 of cells
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
