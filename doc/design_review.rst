@@ -354,25 +354,29 @@ December 2026. The run records in ``runs/`` hold the reports.
        to 1,499.
    * - DR-13
      - global route of ``top-route-3``, ``top-route-5``, ``top-route-6``,
-       ``top-route-8``, ``top-route-9``, ``top-route-10`` and
-       ``top-route-11``, and the trials of ``top-grt-1`` to ``top-grt-3``
-     - not met: in ``top-route-11`` 4 gcell edges end over their adjusted
-       capacity at the top and 8 at the tile, none short of tracks, against
-       27 and 8 in ``top-route-10``, 43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
+       ``top-route-8`` to ``top-route-14``, and the trials of ``top-grt-1``
+       to ``top-grt-5``
+     - not met: in ``top-route-14`` 7 gcell edges end over their adjusted
+       capacity at the top and none at the tile, against 1 and 0 in
+       ``top-route-13``, 8 and 0 in ``top-route-12``, 4 and 8 in ``top-route-11``, 27 and 8 in
+       ``top-route-10``, 43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
        short) in ``top-route-5`` and 394 in ``top-route-3``. The delay cells
        for hold repair removed part of them. Taking the spine's straps out of
        the strips beside the bank pairs brought the top to 8, but failed the
        top's static drop (6.34%, run ``top-route-9``) and was reverted.
        Every other row of the bank grid's stacks and the outermost strap
        column of each strip came out in ``top-route-11``, with the drop
-       unchanged at 1.80%. The top's 4 edges lie in the strips at the next
-       strap column, the tile's 8 in its strap columns, where a trial that
-       moved the flops off the strap pairs reached 0 but put the tile tree
-       0.8 ps over its 230 ps. Detailed routing closed with no marker in
-       every run.
+       unchanged at 1.80%. Since ``top-route-12`` the tile moves its flops
+       off the strap pairs beside the edges that its route leaves over
+       capacity, and reaches 0. Since ``top-route-13`` hard blockages keep
+       the repair buffers, whose chains had filled the strips' tracks, out of
+       the strips beside the bank pairs. The top's count then moved between
+       1 and 9 with small changes of the repair (run ``top-grt-5``), because
+       the spine's horizontal tracks are near their capacity along its whole
+       length. Detailed routing closed with no marker in every run.
    * - DR-14
      - flat clock figures of ``top-route-5``, ``top-route-6``,
-       ``top-route-10`` and ``top-route-11`` (``make flat-timing``), and the clock trials of
+       ``top-route-10`` to ``top-route-14`` (``make flat-timing``), and the clock trials of
        ``top-route-4`` and ``top-clock-1``
      - passed in ``top-route-6`` with the designed distribution: at SS
        565.4 ps to the tile registers and 533.4 ps to the top's, skew
@@ -382,7 +386,9 @@ December 2026. The run records in ``runs/`` hold the reports.
        349.6 ps, 326.5 ps and 59.9 ps. Passed in ``top-route-11``, with the
        distribution routed alone: at SS 562.3 ps, 525.8 ps and 92.5 ps,
        tile pins within 321.7 to 334.3 ps; at FF 361.8 ps, 342.5 ps and
-       60.8 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
+       60.8 ps. Passed in ``top-route-14``, with no cell in the strips: at
+       SS 549.7 ps, 522.7 ps and 91.8 ps, tile pins within 308.3 to
+       321.9 ps; at FF 349.8 ps, 334.3 ps and 60.4 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
        and 126.5 ps at SS. The sign-off's extraction takes the
        distribution's wide wires at minimum width and puts the tile pins
        70 ps later at SS, which is listed as a fault of the tool.

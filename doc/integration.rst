@@ -9,13 +9,12 @@ inputs (operands and spinors) and take its results from a third. The ports,
 the streams and their protocol are defined in *Interface of Bishkek-Dslash*,
 and the design in *Specification of Bishkek-Dslash*.
 
-In run ``top-route-11`` the tile passed the sign-off, with setup met by
-+77.3 ps at SS and hold by +13.5 ps at FF. The top passed every sign-off check
-that ended but slack (the run was stopped before the top's drc ended, which
-passed in run ``top-route-10``), which misses at the tile pins because the sign-off's extraction
+In run ``top-route-14`` the tile passed the sign-off, with setup met by
++79.0 ps at SS and hold by +13.4 ps at FF. The top passed every sign-off check
+but slack, which misses at the tile pins because the sign-off's extraction
 takes the wide clock wires at minimum width (see Open items). Flat timing of
-the whole top on the layout's extraction met setup by +11.3 ps at SS and hold
-by +11.0 ps at FF, and its LVS was clean.
+the whole top on the layout's extraction met setup by +12.6 ps at SS and hold
+by +11.5 ps at FF, and its LVS was clean.
 
 Outline and pins
 ----------------
@@ -27,10 +26,10 @@ from 93.96 um to 153.90 um above the lower die edge. The upper row is placed
 mirrored, so that every tile turns its pins to the spine. The banks stand in
 four back-to-back pairs over the four middle columns.
 
-.. image:: ../runs/pictures/top-route-11/top_final.png
+.. image:: ../runs/pictures/top-route-14/top_final.png
    :width: 480px
 
-The picture shows the routed top of run ``top-route-11`` (M1 to M7), with the
+The picture shows the routed top of run ``top-route-14`` (M1 to M7), with the
 stream pins at both ends of the spine.
 
 The top routes its signals on M1 to M7 and carries power on M8 and M9. Its
@@ -105,10 +104,11 @@ detailed routing, so that the distribution's routes do not follow the
 placement of the register trees. The register trees are balanced to the tile registers and
 never later: a root would be delayed by BUFx12 stages while its latest
 register stays no later than the latest tile register at SS. In run
-``top-route-11`` neither half's tree took a delay stage (their latest
-registers at 453.2 and 446.8 ps at the tree stage, against 463.1 ps at the
-first tile register), and in flat timing the trees ended 36.5 ps before the
-tile registers at SS and 19.3 ps before them at FF.
+``top-route-14`` the tree of one half took one delay stage (its latest
+register from 429.0 to 455.7 ps at the tree stage) and the other none
+(438.8 ps), against 461.7 ps at the first tile register, and in flat timing
+the trees ended 27.0 ps before the tile registers at SS and 15.5 ps before
+them at FF.
 
 Insertion is the late arrival from the ``clk`` pin at a register. Skew is the
 latest late arrival less the earliest early arrival over all tile registers,
@@ -116,7 +116,7 @@ with common path pessimism removed. Both are read at SS and FF from flat
 timing of the whole top, which times every tile instance on its own netlist
 and parasitics. The limits are 595 ps of insertion and 100 ps of skew at both
 corners, and their split is given in *Specification of Bishkek-Dslash*,
-section Clock budget. The figures below were measured in run ``top-route-11``.
+section Clock budget. The figures below were measured in run ``top-route-14``.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +126,20 @@ section Clock budget. The figures below were measured in run ``top-route-11``.
      - FF (ps)
      - limit (ps)
    * - insertion to the tile registers
-     - 562.3
-     - 361.8
+     - 549.7
+     - 349.8
      - 595
    * - insertion to the top's registers
-     - 525.8
-     - 342.5
+     - 522.7
+     - 334.3
      - 595
    * - skew over the tile registers
-     - 92.5
-     - 60.8
+     - 91.8
+     - 60.4
      - 100
    * - arrival at the 16 tile clock pins, earliest to latest
-     - 321.7 to 334.3
-     - 213.9 to 221.5
+     - 308.3 to 321.9
+     - 200.9 to 209.2
      - latest 340, spread 15 (budget shares)
 
 The port budgets count from the mean clock arrival at the top's registers,
@@ -293,7 +293,7 @@ that.
 
 The last step shows that a reset frees the bank slots. Each step waits until
 its own run's packet has been taken. The run passed in the sign-off's bench of
-run ``top-route-11``.
+run ``top-route-14``.
 
 Scan
 ----
@@ -317,12 +317,12 @@ their order.
      - ``4k + j``
      - M7, on the die edge beside tile ``k``
      - at most 1,500 flops. They held 1,498 and 1,499 of the tile's 5,994
-       flops (run ``top-route-11``).
+       flops (run ``top-route-14``).
    * - top, chain ``j`` (0 to 3)
      - ``4*NUM_TILES + j``
      - M4 and M6, on the west edge
      - at most 4,000 flops. They held 3,655 and 3,656 flops (run
-       ``top-route-11``).
+       ``top-route-14``).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` at 1 and run
 ``clk`` at 100 MHz. ``test_mode`` opens every clock gate. The longest chain
@@ -331,7 +331,7 @@ sets the load time, at most 4,000 shifts or 40 us. In mode ``func`` both
 
 ``make scan-sim`` traces the chains of both final netlists and shifts a
 pattern through every chain in the four-state simulator. In run
-``top-route-11`` it passed on the 4 tile chains and the 68 top chains.
+``top-route-14`` it passed on the 4 tile chains and the 68 top chains.
 ``make scan-sim-broken`` skips a flop in a copy of a tile chain, and passes
 only when both the trace and the shift fail on that chain.
 
@@ -369,18 +369,18 @@ inside a tile, and the two add.
      - 0.5%
      - 0.39%
      - 0.28%
-     - ``top-route-11``
+     - ``top-route-14``
    * - ``dslash_top``, fed from the bumps
      - 2.5%
      - 1.80% (estimate)
      - 1.50% (estimate)
-     - ``top-route-11``
+     - ``top-route-14``
 
 The top's analysis draws each tile's current at the tile's own 12.2 mW and
 takes each SRAM as 4 mW, 32 mW for the eight banks. The 4 mW is an
 assumption of the specification, not a measured figure, so the top's drop is
 an estimate. The sign-off put the block at 305 mW on the workload at TT
-(run ``top-route-11``, estimate), and a tile at 12.2 mW.
+(run ``top-route-14``, estimate), and a tile at 12.2 mW.
 
 Views
 -----
@@ -389,7 +389,7 @@ Views
 ``$(BUILD)/views`` from the signed-off layouts, and reads each back with a
 tool that did not write it. ``make signoff`` runs it after the sign-off. In
 run ``top-route-10`` it wrote and read back every view of both levels in
-16 minutes. Run ``top-route-11`` was stopped before it reached the views.
+16 minutes, and in run ``top-route-14`` in 14 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +469,9 @@ with flat timing. On the layouts of release 1.0 the fast view was optimistic
 on the hold of ``scan_in[3]`` by up to 2.77 ps and of ``scan_in[2]`` by up to
 1.41 ps, because the view lumps their long internal wires into the pin
 capacitance (their hold slack is 52.3 ps or more). The layout now buffers
-such inputs at their pins, and in run ``top-route-11`` the largest difference
-was +0.5 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
-``spw_data[51]``, SS). The view's clock tree tables leave out the
+such inputs at their pins, and in run ``top-route-14`` the largest difference
+was +0.7 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
+``bkw_data[53]``, SS). The view's clock tree tables leave out the
 5% derate of the constraints, so a latency report on the view reads up to
 10.8 ps short at SS, while every path agrees.
 
@@ -501,10 +501,10 @@ them as estimates.
      - ``top-route-6``
    * - static drop at the top, with each SRAM taken as 4 mW
      - 1.80% on VDD, 1.50% on VSS
-     - ``top-route-11``
+     - ``top-route-14``
    * - total power on the workload at TT
      - 305 mW
-     - ``top-route-11``
+     - ``top-route-14``
 
 Because the banks have no layout in the kit, the top's GDS holds them as
 empty cells. You must place the real macro layout in your chip's GDS, and the
@@ -513,7 +513,7 @@ DRC and LVS of the banks themselves rest with you.
 Open items
 ----------
 
-These were open after run ``top-route-11``. The first three are listed in
+These were open after run ``top-route-14``. The first two are listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -531,21 +531,25 @@ These were open after run ``top-route-11``. The first three are listed in
        and 80 ps late at FF. Flat timing on the layout's extraction stands in
        and passes. If your timer extracts the wide wires the same way, expect
        these misses at the tile pins.
-     - hold -11.6 ps at FF into the tiles (196 endpoints), setup met
-       (+4.9 ps at SS); flat timing +11.0 ps and +11.3 ps
-     - ``top-route-11``
+     - hold -12.0 ps at FF into the tiles (164 endpoints), setup met;
+       flat timing +11.5 ps and +12.6 ps
+     - ``top-route-14``
    * - global route overflow. Detailed routing closes with no marker.
-     - 4 gcell edges over at the top, 8 at the tile, none short of tracks
-     - ``top-grt-2``, ``top-grt-3``, ``top-route-11``
+     - 7 gcell edges over at the top, none at the tile, none short of
+       tracks
+     - ``top-grt-2`` to ``top-grt-5``, ``top-route-14``
    * - mutation survivor 25 (see *Verification*, section
-       Mutation survivors), which neither a test nor a proof decides
+       Mutation survivors), which changes no port and which the sign-off's
+       testbench cannot see; the project's bank arbitration check catches
+       it in every run
      - 1 of the 6 survivors of the sign-off's mutant check
-     - ``top-route-6``; still a survivor in ``top-route-11``
+     - ``top-route-6``; ``make arbitration-check-broken`` in
+       ``top-route-14``
    * - the tile's own clock tree is the stock builder's with a buffer list; a
        planned tree was tried and left the skew inside a tile worse
-     - 228.2 ps of insertion of the 230 ps budget, 21.4 ps of late spread
+     - 227.8 ps of insertion of the 230 ps budget, 22.0 ps of late spread
        at SS
-     - ``top-route-11``
+     - ``top-route-14``
    * - the flow's input hold margin of 30 ps. It stands in for the sign-off's
        extraction of the wide clock wires, which moves the reference register
        of the port budgets later at FF than the layout's extraction does

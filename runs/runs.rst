@@ -288,6 +288,16 @@ are in ps.
      - 1 top, 0 tile gcell edges over, none short
      - 0 at the tile (sign-off drc), not judged at the top
      - tile 4,971 um2 of cells
+   * - `top-route-14 <2026-12-24-top-route-14.rst>`_
+     - both
+     - make signoff of commit d61bc40: the top's pin buffers kept from
+       repair
+     - +7.2 (sign-off), +12.6 (flat)
+     - 0
+     - -12.0 (sign-off), +11.5 (flat)
+     - 7 top, 0 tile gcell edges over, none short
+     - 0 at both levels (sign-off drc)
+     - tile 4,971, top 11,344 um2 of cells
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
