@@ -10,6 +10,7 @@ EQUIV        := eqcheck
 export ROUTER_TOP_TCL := $(abspath tools/hooks/router_top.tcl)
 export ROUTER_ECO_TCL := $(abspath tools/hooks/router_eco.tcl)
 export ROUTER_CLOCK_TCL := $(abspath tools/hooks/router_clock.tcl)
+export ROUTER_DETAIL_TCL := $(abspath tools/hooks/router_detail.tcl)
 
 # Pin the thread counts, so that runs repeat exactly
 SYNTH_THREADS := 4
