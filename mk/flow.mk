@@ -158,7 +158,8 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call stage,$(FLOW_OUT)/top/cts.stamp,$(FLOW_OUT)/top/place.stamp $(CTS_HOOKS) \
 	  flow/hooks/bank_clock.tcl flow/hooks/top_cts_start.tcl flow/hooks/top_cts_finish.tcl \
-	  flow/hooks/top_clock_tree.tcl flow/hooks/top_clock_balance.tcl $(ROUTER_CLOCK_TCL) flow/hooks/clock_nets.tcl, \
+	  flow/hooks/top_clock_tree.tcl flow/hooks/top_clock_balance.tcl $(ROUTER_CLOCK_TCL) flow/hooks/clock_nets.tcl \
+	  flow/hooks/scan.tcl flow/hooks/scan_order.tcl, \
 	  $(call orfs,top) do-cts, \
 	  $(FLOW_TOP_RESULTS)/4_cts.odb)
 
@@ -170,7 +171,8 @@ top-grt: top-cts
 
 # The routed design is kept as 5_5_routed.odb, which the timing repair reads
 top-route: top-grt
-	$(call stage,$(FLOW_OUT)/top/route.stamp,$(FLOW_OUT)/top/grt.stamp flow/eco_route.tcl flow/hooks/top_detail_route.tcl flow/hooks/clock_nets.tcl, \
+	$(call stage,$(FLOW_OUT)/top/route.stamp,$(FLOW_OUT)/top/grt.stamp flow/eco_route.tcl flow/hooks/top_detail_route.tcl \
+	  flow/hooks/top_detail_route_finish.tcl flow/hooks/clock_nets.tcl $(ROUTER_DETAIL_TCL), \
 	  $(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(call orfs,top) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_repair && \
 	  cp $(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_TOP_RESULTS)/5_5_routed.odb, \

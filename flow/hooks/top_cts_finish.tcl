@@ -11,4 +11,8 @@ foreach net [[ord::get_db_block] getNets] {
     set_dont_touch [$net getName]
   }
 }
+
+# Order the scan chains by leaf clock net before hold repair
+source $::env(HOOKS_DIR)/scan_order.tcl
+scan_order_by_leaf
 source $::env(HOOKS_DIR)/cts_finish.tcl

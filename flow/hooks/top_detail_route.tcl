@@ -5,6 +5,7 @@
 # wires were cut into narrow pieces that jog around the crossbar's wires, and
 # the tile pins came 120 ps later.
 source $::env(HOOKS_DIR)/clock_nets.tcl
+source $::env(ROUTER_DETAIL_TCL)
 set block [ord::get_db_block]
 set trees {}
 set others {}
@@ -24,7 +25,18 @@ detailed_route -verbose 0
 foreach net $trees {
   $net clearSpecial
 }
-detailed_route -verbose 0
+detailed_route -verbose 0 {*}$::route_keep_args
 foreach net $others {
   $net clearSpecial
+}
+
+# Hold the trunk and the H-tree's branches through the stage's own pass. Left
+# free, they were moved to make way for other nets, and a main branch came
+# out 3.5 um longer with narrow jogs that put four tile columns 11 ps later
+# at SS. The tap stubs stay free, since their ends at the tile pins need the
+# last pass to close. top_detail_route_finish.tcl frees them again.
+foreach net [$block getNets] {
+  if {[distribution_net $net] && ![string match clock_tap_* [$net getName]]} {
+    $net setSpecial
+  }
 }

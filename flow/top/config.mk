@@ -109,4 +109,5 @@ export ECO_HOLD_SPARE = 15
 # Routing and the final report read the constraints again with the tree
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/top_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/top_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/top_detail_route_finish.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/constraints.tcl
