@@ -298,6 +298,17 @@ are in ps.
      - 7 top, 0 tile gcell edges over, none short
      - 0 at both levels (sign-off drc)
      - tile 4,971, top 11,344 um2 of cells
+   * - `top-grt-6 <2026-12-24-top-grt-6.rst>`_
+     - top
+     - global route trials of commit 614d851: scan chains ordered by leaf
+       clock net, H-tree held through the detailed route, placement draws
+     - +12.2 (flat, kept trial)
+     - 0
+     - +12.2 (flat, kept trial)
+     - 5 top gcell edges over in the kept trial (5 to 9 over three draws),
+       none short
+     - 0 (kept trial, router)
+     - not read
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
