@@ -101,7 +101,9 @@ width and 0.08 um spacing, and are placed before the tree builder runs. The
 clock reaches the tile pins in six stages. The distribution is routed alone
 first, then the register trees, then every other net, in global and in
 detailed routing, so that the distribution's routes do not follow the
-placement of the register trees. The register trees are balanced to the tile registers and
+placement of the register trees. The trunk and the branches are held through
+the detailed route's last pass, which had moved a branch onto narrow jogs
+(run ``top-grt-6``). The register trees are balanced to the tile registers and
 never later: a root would be delayed by BUFx12 stages while its latest
 register stays no later than the latest tile register at SS. In run
 ``top-route-14`` the tree of one half took one delay stage (its latest
@@ -303,8 +305,9 @@ four chains of at most 1,500 flops, and each is brought out as a chain of the
 top. The top adds four chains of its own flops, of at most 4,000 flops each.
 The flops of ``dslash_reset_sync`` and the other flops with an asynchronous
 clear have no scan twin in the kit and stay off the chains. The chains are
-stitched by location after global placement, so only the final netlist gives
-their order.
+stitched by location after global placement, and the top's four are ordered
+again by leaf clock net once the clock tree stands, so only the final netlist
+gives their order.
 
 .. list-table::
    :header-rows: 1

@@ -514,7 +514,10 @@ Every clock net, the distribution's and the register trees', is routed ahead
 of all other nets in both global and detailed routing. Routed together with
 the crossbar's buses, the wide wires went round the banks on M2 to M5 and were
 cut into narrow pieces, the tile pins came 120 ps later and 60 ps apart, and
-the register trees came 100 to 170 ps later than they were built.
+the register trees came 100 to 170 ps later than they were built. Routed
+alone first and then left free, an H-tree branch was still moved by the last
+pass onto narrow jogs, 11 ps later at SS (run ``top-grt-6``), so the trunk and
+the branches are held through that pass and freed for a final one.
 
 Each clock gate of the spine is moved to the middle of its registers before the
 tree builder runs, because placement leaves some of them near their enable
@@ -706,7 +709,12 @@ Scan
 ----
 
 Flops are swapped to scan flops after the floorplan and stitched by location
-after global placement. In the RTL the top passes the tile chains through and
+after global placement. Once the clock tree stands, the top's four chains are
+ordered again by leaf clock net: each chain keeps its flops, grouped by the
+leaf that clocks them in the order of each leaf's first flop. A link between
+two leaves carries the on-chip variation of both branches, and in run
+``top-grt-6`` the grouping took the hold buffers that the tree stage and the
+global route put in from 7,909 to 4,197. In the RTL the top passes the tile chains through and
 ties the four ``scan_out`` bits of its chains to 0.
 
 .. list-table::
