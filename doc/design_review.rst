@@ -354,10 +354,11 @@ December 2026. The run records in ``runs/`` hold the reports.
        to 1,499.
    * - DR-13
      - global route of ``top-route-3``, ``top-route-5``, ``top-route-6``,
-       ``top-route-8`` to ``top-route-14``, and the trials of ``top-grt-1``
-       to ``top-grt-5``
-     - not met: in ``top-route-14`` 7 gcell edges end over their adjusted
-       capacity at the top and none at the tile, against 1 and 0 in
+       ``top-route-8`` to ``top-route-15``, and the trials of ``top-grt-1``
+       to ``top-grt-6``
+     - not met: in ``top-route-15`` 5 gcell edges end over their adjusted
+       capacity at the top and none at the tile, against 7 and 0 in
+       ``top-route-14``, 1 and 0 in
        ``top-route-13``, 8 and 0 in ``top-route-12``, 4 and 8 in ``top-route-11``, 27 and 8 in
        ``top-route-10``, 43 and 12 in ``top-route-8``, 48 and 14 in ``top-route-6``, 49 (one
        short) in ``top-route-5`` and 394 in ``top-route-3``. The delay cells
@@ -373,10 +374,14 @@ December 2026. The run records in ``runs/`` hold the reports.
        the strips beside the bank pairs. The top's count then moved between
        1 and 9 with small changes of the repair (run ``top-grt-5``), because
        the spine's horizontal tracks are near their capacity along its whole
-       length. Detailed routing closed with no marker in every run.
+       length. Since ``top-route-15`` the top's scan chains are ordered by
+       leaf clock net, which took about 3,700 hold buffers out of the spine;
+       over three placement draws the count ended at 5 to 9, at the mouths
+       of the third and fourth bank pairs (run ``top-grt-6``). Detailed
+       routing closed with no marker in every run.
    * - DR-14
      - flat clock figures of ``top-route-5``, ``top-route-6``,
-       ``top-route-10`` to ``top-route-14`` (``make flat-timing``), and the clock trials of
+       ``top-route-10`` to ``top-route-15`` (``make flat-timing``), and the clock trials of
        ``top-route-4`` and ``top-clock-1``
      - passed in ``top-route-6`` with the designed distribution: at SS
        565.4 ps to the tile registers and 533.4 ps to the top's, skew
@@ -388,7 +393,10 @@ December 2026. The run records in ``runs/`` hold the reports.
        tile pins within 321.7 to 334.3 ps; at FF 361.8 ps, 342.5 ps and
        60.8 ps. Passed in ``top-route-14``, with no cell in the strips: at
        SS 549.7 ps, 522.7 ps and 91.8 ps, tile pins within 308.3 to
-       321.9 ps; at FF 349.8 ps, 334.3 ps and 60.4 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
+       321.9 ps; at FF 349.8 ps, 334.3 ps and 60.4 ps. Passed in
+       ``top-route-15``, with the H-tree held through the detailed route's
+       last pass: at SS 551.1 ps, 510.9 ps and 91.2 ps, tile pins within
+       310.2 to 323.3 ps; at FF 350.6 ps, 326.9 ps and 59.9 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
        and 126.5 ps at SS. The sign-off's extraction takes the
        distribution's wide wires at minimum width and puts the tile pins
        70 ps later at SS, which is listed as a fault of the tool.
@@ -402,7 +410,10 @@ December 2026. The run records in ``runs/`` hold the reports.
        endpoints that missed hold after the tree were the scan inputs of the
        top's own flops and spine registers; a probe on the earlier placement
        found 2,026, 897 and 97 of them on scan inputs, spine registers and
-       bank inputs, and none at a tile.
+       bank inputs, and none at a tile. Since ``top-route-15`` the top's chains are ordered by
+       leaf clock net once the tree stands, and the hold buffers that the
+       tree stage and the global route put in fell from 7,909 to 4,197
+       (run ``top-grt-6``).
    * - DR-17
      - sign-off sdc and clocks, ``top-route-3``
      - passed at every corner and in both modes.

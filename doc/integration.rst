@@ -9,12 +9,12 @@ inputs (operands and spinors) and take its results from a third. The ports,
 the streams and their protocol are defined in *Interface of Bishkek-Dslash*,
 and the design in *Specification of Bishkek-Dslash*.
 
-In run ``top-route-14`` the tile passed the sign-off, with setup met by
+In run ``top-route-15`` the tile passed the sign-off, with setup met by
 +79.0 ps at SS and hold by +13.4 ps at FF. The top passed every sign-off check
 but slack, which misses at the tile pins because the sign-off's extraction
 takes the wide clock wires at minimum width (see Open items). Flat timing of
-the whole top on the layout's extraction met setup by +12.6 ps at SS and hold
-by +11.5 ps at FF, and its LVS was clean.
+the whole top on the layout's extraction met setup by +12.2 ps at SS and hold
+by +12.2 ps at FF, and its LVS was clean.
 
 Outline and pins
 ----------------
@@ -26,10 +26,10 @@ from 93.96 um to 153.90 um above the lower die edge. The upper row is placed
 mirrored, so that every tile turns its pins to the spine. The banks stand in
 four back-to-back pairs over the four middle columns.
 
-.. image:: ../runs/pictures/top-route-14/top_final.png
+.. image:: ../runs/pictures/top-route-15/top_final.png
    :width: 480px
 
-The picture shows the routed top of run ``top-route-14`` (M1 to M7), with the
+The picture shows the routed top of run ``top-route-15`` (M1 to M7), with the
 stream pins at both ends of the spine.
 
 The top routes its signals on M1 to M7 and carries power on M8 and M9. Its
@@ -106,10 +106,10 @@ the detailed route's last pass, which had moved a branch onto narrow jogs
 (run ``top-grt-6``). The register trees are balanced to the tile registers and
 never later: a root would be delayed by BUFx12 stages while its latest
 register stays no later than the latest tile register at SS. In run
-``top-route-14`` the tree of one half took one delay stage (its latest
+``top-route-15`` the tree of one half took one delay stage (its latest
 register from 429.0 to 455.7 ps at the tree stage) and the other none
 (438.8 ps), against 461.7 ps at the first tile register, and in flat timing
-the trees ended 27.0 ps before the tile registers at SS and 15.5 ps before
+the trees ended 40.2 ps before the tile registers at SS and 23.7 ps before
 them at FF.
 
 Insertion is the late arrival from the ``clk`` pin at a register. Skew is the
@@ -118,7 +118,7 @@ with common path pessimism removed. Both are read at SS and FF from flat
 timing of the whole top, which times every tile instance on its own netlist
 and parasitics. The limits are 595 ps of insertion and 100 ps of skew at both
 corners, and their split is given in *Specification of Bishkek-Dslash*,
-section Clock budget. The figures below were measured in run ``top-route-14``.
+section Clock budget. The figures below were measured in run ``top-route-15``.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +128,20 @@ section Clock budget. The figures below were measured in run ``top-route-14``.
      - FF (ps)
      - limit (ps)
    * - insertion to the tile registers
-     - 549.7
-     - 349.8
+     - 551.1
+     - 350.6
      - 595
    * - insertion to the top's registers
-     - 522.7
-     - 334.3
+     - 510.9
+     - 326.9
      - 595
    * - skew over the tile registers
-     - 91.8
-     - 60.4
+     - 91.2
+     - 59.9
      - 100
    * - arrival at the 16 tile clock pins, earliest to latest
-     - 308.3 to 321.9
-     - 200.9 to 209.2
+     - 310.2 to 323.3
+     - 202.1 to 210.0
      - latest 340, spread 15 (budget shares)
 
 The port budgets count from the mean clock arrival at the top's registers,
@@ -295,7 +295,7 @@ that.
 
 The last step shows that a reset frees the bank slots. Each step waits until
 its own run's packet has been taken. The run passed in the sign-off's bench of
-run ``top-route-14``.
+run ``top-route-15``.
 
 Scan
 ----
@@ -320,12 +320,12 @@ gives their order.
      - ``4k + j``
      - M7, on the die edge beside tile ``k``
      - at most 1,500 flops. They held 1,498 and 1,499 of the tile's 5,994
-       flops (run ``top-route-14``).
+       flops (run ``top-route-15``).
    * - top, chain ``j`` (0 to 3)
      - ``4*NUM_TILES + j``
      - M4 and M6, on the west edge
      - at most 4,000 flops. They held 3,655 and 3,656 flops (run
-       ``top-route-14``).
+       ``top-route-15``).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` at 1 and run
 ``clk`` at 100 MHz. ``test_mode`` opens every clock gate. The longest chain
@@ -334,7 +334,7 @@ sets the load time, at most 4,000 shifts or 40 us. In mode ``func`` both
 
 ``make scan-sim`` traces the chains of both final netlists and shifts a
 pattern through every chain in the four-state simulator. In run
-``top-route-14`` it passed on the 4 tile chains and the 68 top chains.
+``top-route-15`` it passed on the 4 tile chains and the 68 top chains.
 ``make scan-sim-broken`` skips a flop in a copy of a tile chain, and passes
 only when both the trace and the shift fail on that chain.
 
@@ -372,18 +372,18 @@ inside a tile, and the two add.
      - 0.5%
      - 0.39%
      - 0.28%
-     - ``top-route-14``
+     - ``top-route-15``
    * - ``dslash_top``, fed from the bumps
      - 2.5%
      - 1.80% (estimate)
      - 1.50% (estimate)
-     - ``top-route-14``
+     - ``top-route-15``
 
 The top's analysis draws each tile's current at the tile's own 12.2 mW and
 takes each SRAM as 4 mW, 32 mW for the eight banks. The 4 mW is an
 assumption of the specification, not a measured figure, so the top's drop is
 an estimate. The sign-off put the block at 305 mW on the workload at TT
-(run ``top-route-14``, estimate), and a tile at 12.2 mW.
+(run ``top-route-15``, estimate), and a tile at 12.2 mW.
 
 Views
 -----
@@ -392,7 +392,7 @@ Views
 ``$(BUILD)/views`` from the signed-off layouts, and reads each back with a
 tool that did not write it. ``make signoff`` runs it after the sign-off. In
 run ``top-route-10`` it wrote and read back every view of both levels in
-16 minutes, and in run ``top-route-14`` in 14 minutes.
+16 minutes, and in run ``top-route-15`` in 13 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +472,9 @@ with flat timing. On the layouts of release 1.0 the fast view was optimistic
 on the hold of ``scan_in[3]`` by up to 2.77 ps and of ``scan_in[2]`` by up to
 1.41 ps, because the view lumps their long internal wires into the pin
 capacitance (their hold slack is 52.3 ps or more). The layout now buffers
-such inputs at their pins, and in run ``top-route-14`` the largest difference
+such inputs at their pins, and in run ``top-route-15`` the largest difference
 was +0.7 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
-``bkw_data[53]``, SS). The view's clock tree tables leave out the
+``bkw_data[36]``, SS). The view's clock tree tables leave out the
 5% derate of the constraints, so a latency report on the view reads up to
 10.8 ps short at SS, while every path agrees.
 
@@ -504,10 +504,10 @@ them as estimates.
      - ``top-route-6``
    * - static drop at the top, with each SRAM taken as 4 mW
      - 1.80% on VDD, 1.50% on VSS
-     - ``top-route-14``
+     - ``top-route-15``
    * - total power on the workload at TT
      - 305 mW
-     - ``top-route-14``
+     - ``top-route-15``
 
 Because the banks have no layout in the kit, the top's GDS holds them as
 empty cells. You must place the real macro layout in your chip's GDS, and the
@@ -516,7 +516,7 @@ DRC and LVS of the banks themselves rest with you.
 Open items
 ----------
 
-These were open after run ``top-route-14``. The first two are listed in
+These were open after run ``top-route-15``. The first two are listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -534,25 +534,25 @@ These were open after run ``top-route-14``. The first two are listed in
        and 80 ps late at FF. Flat timing on the layout's extraction stands in
        and passes. If your timer extracts the wide wires the same way, expect
        these misses at the tile pins.
-     - hold -12.0 ps at FF into the tiles (164 endpoints), setup met;
-       flat timing +11.5 ps and +12.6 ps
-     - ``top-route-14``
+     - hold -12.6 ps at FF into the tiles (154 endpoints), setup -8.7 ps
+       at SS out of them (2 endpoints); flat timing +12.2 ps and +12.2 ps
+     - ``top-route-15``
    * - global route overflow. Detailed routing closes with no marker.
-     - 7 gcell edges over at the top, none at the tile, none short of
-       tracks
-     - ``top-grt-2`` to ``top-grt-5``, ``top-route-14``
+     - 5 gcell edges over at the top, at the mouths of the third and
+       fourth bank pairs, none at the tile, none short of tracks
+     - ``top-grt-2`` to ``top-grt-6``, ``top-route-15``
    * - mutation survivor 25 (see *Verification*, section
        Mutation survivors), which changes no port and which the sign-off's
        testbench cannot see; the project's bank arbitration check catches
        it in every run
      - 1 of the 6 survivors of the sign-off's mutant check
      - ``top-route-6``; ``make arbitration-check-broken`` in
-       ``top-route-14``
+       ``top-route-15``
    * - the tile's own clock tree is the stock builder's with a buffer list; a
        planned tree was tried and left the skew inside a tile worse
-     - 227.8 ps of insertion of the 230 ps budget, 22.0 ps of late spread
+     - 228.3 ps of insertion of the 230 ps budget, 22.0 ps of late spread
        at SS
-     - ``top-route-14``
+     - ``top-route-15``
    * - the flow's input hold margin of 30 ps. It stands in for the sign-off's
        extraction of the wide clock wires, which moves the reference register
        of the port budgets later at FF than the layout's extraction does

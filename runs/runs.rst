@@ -309,6 +309,16 @@ are in ps.
        none short
      - 0 (kept trial, router)
      - not read
+   * - `top-route-15 <2026-12-24-top-route-15.rst>`_
+     - both
+     - make signoff of commit 15b29f7: the top's scan chains ordered by
+       leaf clock net, the H-tree held through the last detailed route pass
+     - -8.7 (sign-off, 2 endpoints), +12.2 (flat)
+     - -10.4 (sign-off), 0 (flat)
+     - -12.6 (sign-off), +12.2 (flat)
+     - 5 top, 0 tile gcell edges over, none short
+     - 0 at both levels (sign-off drc)
+     - tile 4,971, top 11,008 um2 of cells
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
