@@ -1,5 +1,5 @@
 Scan order by leaf and a held H-tree, one make signoff from a clean checkout
-===========================================================================
+============================================================================
 
 Run ``top-route-15``: a fresh clone of the repository at commit 15b29f7 with
 an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, one
