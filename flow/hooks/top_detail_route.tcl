@@ -22,6 +22,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 979 "Clock: detailed routing of the distribution before [llength $trees] register tree nets and [llength $others] other nets."
 detailed_route -verbose 0
+clock_pin_keepouts_create
 foreach net $trees {
   $net clearSpecial
 }
@@ -30,13 +31,17 @@ foreach net $others {
   $net clearSpecial
 }
 
-# Hold the trunk and the H-tree's branches through the stage's own pass. Left
-# free, they were moved to make way for other nets, and a main branch came
-# out 3.5 um longer with narrow jogs that put four tile columns 11 ps later
-# at SS. The tap stubs stay free, since their ends at the tile pins need the
-# last pass to close. top_detail_route_finish.tcl frees them again.
+# Hold the whole distribution through the stage's own pass, the tap stubs
+# too. Left free, the trunk and branches were moved to make way for other
+# nets, and a main branch came out 3.5 um longer with narrow jogs that put
+# four tile columns 11 ps later at SS; a free tap stub was moved onto an M5
+# jog beside the pin field and slowed its tile pins' edge by 7 ps at SS
+# (run top-route-16). The keep-outs over the tile clock pins stand from the
+# register trees' pass to the last one, and top_detail_route_finish.tcl
+# frees the distribution and the keep-outs for that pass, which closes the
+# stubs' ends at the pins.
 foreach net [$block getNets] {
-  if {[distribution_net $net] && ![string match clock_tap_* [$net getName]]} {
+  if {[distribution_net $net]} {
     $net setSpecial
   }
 }

@@ -76,6 +76,12 @@ export CLOCK_TRUNK_STEP = 195
 export CLOCK_TREE_WIDTH = M6:M7 0.16
 export CLOCK_TREE_SPACING = M6:M7 0.08
 export CLOCK_TREE_LAYERS = M6-M7
+# Other nets keep off the tile clock pins' approach on these layers, this
+# far either side of the pin and this far into the spine, in um, until the
+# last detailed route pass
+export CLOCK_PIN_KEEPOUT_LAYERS = M6 M7
+export CLOCK_PIN_KEEPOUT_X = 0.6
+export CLOCK_PIN_KEEPOUT_Y = 1.0
 # Half the height of the gap between M8 straps that the wires need, in um
 export CLOCK_TREE_CORRIDOR = 0.25
 # The distribution's wires may run this many percent over their pins' span
