@@ -319,6 +319,26 @@ are in ps.
      - 5 top, 0 tile gcell edges over, none short
      - 0 at both levels (sign-off drc)
      - tile 4,971, top 11,008 um2 of cells
+   * - `top-route-16 <2026-12-24-top-route-16.rst>`_
+     - top
+     - trials of commit 499bfa9: the layout flow's margins on the tile
+       interface, held tap stubs, keep-outs at the tile clock pins
+     - +2.5 (sign-off, kept trial C), +11.5 (flat)
+     - 0
+     - +1.7 (sign-off, kept trial C), +12.2 (flat)
+     - 7 top gcell edges over in each trial, none short
+     - 1, 7 and 0 (router, trials A to C)
+     - not read
+   * - `top-route-17 <2026-12-24-top-route-17.rst>`_
+     - both
+     - make signoff of commit b820622: tile interface margins, held tap
+       stubs and keep-outs at the tile clock pins
+     - +2.5 (sign-off), +11.5 (flat)
+     - 0
+     - +1.7 (sign-off), +12.2 (flat)
+     - 7 top, 0 tile gcell edges over, none short
+     - 0 at both levels (sign-off drc)
+     - tile 4,971, top 11,219 um2 of cells
 
 The function runs (testbench, mutants) and the sequencer model's derivation
 are recorded in `2026-12-22-function.rst <2026-12-22-function.rst>`_ and
