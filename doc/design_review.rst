@@ -396,10 +396,15 @@ December 2026. The run records in ``runs/`` hold the reports.
        321.9 ps; at FF 349.8 ps, 334.3 ps and 60.4 ps. Passed in
        ``top-route-15``, with the H-tree held through the detailed route's
        last pass: at SS 551.1 ps, 510.9 ps and 91.2 ps, tile pins within
-       310.2 to 323.3 ps; at FF 350.6 ps, 326.9 ps and 59.9 ps. The stock tree of ``top-route-5`` had 661.5 ps, 645.6 ps
-       and 126.5 ps at SS. The sign-off's extraction takes the
-       distribution's wide wires at minimum width and puts the tile pins
-       70 ps later at SS, which is listed as a fault of the tool.
+       310.2 to 323.3 ps; at FF 350.6 ps, 326.9 ps and 59.9 ps. Passed in
+       ``top-route-17``, with the tap stubs held and keep-outs at the tile
+       clock pins: at SS 551.6 ps, 520.6 ps and 91.1 ps, tile pins within
+       310.8 to 323.7 ps; at FF 350.9 ps, 333.4 ps and 59.8 ps. The stock
+       tree of ``top-route-5`` had 661.5 ps, 645.6 ps and 126.5 ps at SS.
+       The sign-off's extraction takes the distribution's wide wires at
+       minimum width and puts the tile pins 70 ps later at SS. The layout
+       flow times the tile interface with 30 ps of margin for it (see
+       *Specification of Bishkek-Dslash*, section Tile interface margin).
    * - DR-15
      - hold on the placed top after the tree, before repair, and the hold
        buffers of ``top-route-3``

@@ -9,12 +9,13 @@ inputs (operands and spinors) and take its results from a third. The ports,
 the streams and their protocol are defined in *Interface of Bishkek-Dslash*,
 and the design in *Specification of Bishkek-Dslash*.
 
-In run ``top-route-15`` the tile passed the sign-off, with setup met by
-+79.0 ps at SS and hold by +13.4 ps at FF. The top passed every sign-off check
-but slack, which misses at the tile pins because the sign-off's extraction
-takes the wide clock wires at minimum width (see Open items). Flat timing of
-the whole top on the layout's extraction met setup by +12.2 ps at SS and hold
-by +12.2 ps at FF, and its LVS was clean.
+In run ``top-route-17`` both levels passed the sign-off. The tile met setup
+by +79.0 ps at SS and hold by +13.4 ps at FF, and the top met setup by
++2.5 ps and hold by +1.7 ps, with its LVS clean. Flat timing of the whole top
+on the layout's extraction met setup by +11.5 ps at SS and hold by +12.2 ps
+at FF. The sign-off's extraction takes the wide clock wires at minimum width
+and clocks the tile pins late (see Open items), so the layout was built with
+30 ps of margin on hold into the tiles and setup out of them.
 
 Outline and pins
 ----------------
@@ -26,10 +27,10 @@ from 93.96 um to 153.90 um above the lower die edge. The upper row is placed
 mirrored, so that every tile turns its pins to the spine. The banks stand in
 four back-to-back pairs over the four middle columns.
 
-.. image:: ../runs/pictures/top-route-15/top_final.png
+.. image:: ../runs/pictures/top-route-17/top_final.png
    :width: 480px
 
-The picture shows the routed top of run ``top-route-15`` (M1 to M7), with the
+The picture shows the routed top of run ``top-route-17`` (M1 to M7), with the
 stream pins at both ends of the spine.
 
 The top routes its signals on M1 to M7 and carries power on M8 and M9. Its
@@ -101,15 +102,17 @@ width and 0.08 um spacing, and are placed before the tree builder runs. The
 clock reaches the tile pins in six stages. The distribution is routed alone
 first, then the register trees, then every other net, in global and in
 detailed routing, so that the distribution's routes do not follow the
-placement of the register trees. The trunk and the branches are held through
-the detailed route's last pass, which had moved a branch onto narrow jogs
-(run ``top-grt-6``). The register trees are balanced to the tile registers and
+placement of the register trees. The whole distribution, tap stubs included,
+is held through the detailed route's main pass, which had moved a branch
+onto narrow jogs (run ``top-grt-6``) and a stub onto an M5 jog (run
+``top-route-16``), and keep-outs on M6 and M7 over the tile clock pins keep
+other nets off until the last pass closes the stubs at the pins. The register trees are balanced to the tile registers and
 never later: a root would be delayed by BUFx12 stages while its latest
 register stays no later than the latest tile register at SS. In run
-``top-route-15`` the tree of one half took one delay stage (its latest
+``top-route-17`` the tree of one half took one delay stage (its latest
 register from 429.0 to 455.7 ps at the tree stage) and the other none
 (438.8 ps), against 461.7 ps at the first tile register, and in flat timing
-the trees ended 40.2 ps before the tile registers at SS and 23.7 ps before
+the trees ended 31.0 ps before the tile registers at SS and 17.5 ps before
 them at FF.
 
 Insertion is the late arrival from the ``clk`` pin at a register. Skew is the
@@ -118,7 +121,7 @@ with common path pessimism removed. Both are read at SS and FF from flat
 timing of the whole top, which times every tile instance on its own netlist
 and parasitics. The limits are 595 ps of insertion and 100 ps of skew at both
 corners, and their split is given in *Specification of Bishkek-Dslash*,
-section Clock budget. The figures below were measured in run ``top-route-15``.
+section Clock budget. The figures below were measured in run ``top-route-17``.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +131,20 @@ section Clock budget. The figures below were measured in run ``top-route-15``.
      - FF (ps)
      - limit (ps)
    * - insertion to the tile registers
-     - 551.1
-     - 350.6
+     - 551.6
+     - 350.9
      - 595
    * - insertion to the top's registers
-     - 510.9
-     - 326.9
+     - 520.6
+     - 333.4
      - 595
    * - skew over the tile registers
-     - 91.2
-     - 59.9
+     - 91.1
+     - 59.8
      - 100
    * - arrival at the 16 tile clock pins, earliest to latest
-     - 310.2 to 323.3
-     - 202.1 to 210.0
+     - 310.8 to 323.7
+     - 202.6 to 210.2
      - latest 340, spread 15 (budget shares)
 
 The port budgets count from the mean clock arrival at the top's registers,
@@ -295,7 +298,7 @@ that.
 
 The last step shows that a reset frees the bank slots. Each step waits until
 its own run's packet has been taken. The run passed in the sign-off's bench of
-run ``top-route-15``.
+run ``top-route-17``.
 
 Scan
 ----
@@ -320,12 +323,12 @@ gives their order.
      - ``4k + j``
      - M7, on the die edge beside tile ``k``
      - at most 1,500 flops. They held 1,498 and 1,499 of the tile's 5,994
-       flops (run ``top-route-15``).
+       flops (run ``top-route-17``).
    * - top, chain ``j`` (0 to 3)
      - ``4*NUM_TILES + j``
      - M4 and M6, on the west edge
      - at most 4,000 flops. They held 3,655 and 3,656 flops (run
-       ``top-route-15``).
+       ``top-route-17``).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` at 1 and run
 ``clk`` at 100 MHz. ``test_mode`` opens every clock gate. The longest chain
@@ -334,7 +337,7 @@ sets the load time, at most 4,000 shifts or 40 us. In mode ``func`` both
 
 ``make scan-sim`` traces the chains of both final netlists and shifts a
 pattern through every chain in the four-state simulator. In run
-``top-route-15`` it passed on the 4 tile chains and the 68 top chains.
+``top-route-17`` it passed on the 4 tile chains and the 68 top chains.
 ``make scan-sim-broken`` skips a flop in a copy of a tile chain, and passes
 only when both the trace and the shift fail on that chain.
 
@@ -372,18 +375,18 @@ inside a tile, and the two add.
      - 0.5%
      - 0.39%
      - 0.28%
-     - ``top-route-15``
+     - ``top-route-17``
    * - ``dslash_top``, fed from the bumps
      - 2.5%
      - 1.80% (estimate)
      - 1.50% (estimate)
-     - ``top-route-15``
+     - ``top-route-17``
 
 The top's analysis draws each tile's current at the tile's own 12.2 mW and
 takes each SRAM as 4 mW, 32 mW for the eight banks. The 4 mW is an
 assumption of the specification, not a measured figure, so the top's drop is
-an estimate. The sign-off put the block at 305 mW on the workload at TT
-(run ``top-route-15``, estimate), and a tile at 12.2 mW.
+an estimate. The sign-off put the block at 306.5 mW on the workload at TT
+(run ``top-route-17``, estimate), and a tile at 12.2 mW.
 
 Views
 -----
@@ -392,7 +395,7 @@ Views
 ``$(BUILD)/views`` from the signed-off layouts, and reads each back with a
 tool that did not write it. ``make signoff`` runs it after the sign-off. In
 run ``top-route-10`` it wrote and read back every view of both levels in
-16 minutes, and in run ``top-route-15`` in 13 minutes.
+16 minutes, and in run ``top-route-17`` in 15 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +475,9 @@ with flat timing. On the layouts of release 1.0 the fast view was optimistic
 on the hold of ``scan_in[3]`` by up to 2.77 ps and of ``scan_in[2]`` by up to
 1.41 ps, because the view lumps their long internal wires into the pin
 capacitance (their hold slack is 52.3 ps or more). The layout now buffers
-such inputs at their pins, and in run ``top-route-15`` the largest difference
-was +0.7 ps (hold at ``out_valid``, FF) and +0.1 ps (setup at
-``bkw_data[36]``, SS). The view's clock tree tables leave out the
+such inputs at their pins, and in run ``top-route-17`` the largest difference
+was +0.6 ps (hold at ``out_data[15]``, FF) and +0.1 ps (setup at
+``bkw_data[53]``, SS). The view's clock tree tables leave out the
 5% derate of the constraints, so a latency report on the view reads up to
 10.8 ps short at SS, while every path agrees.
 
@@ -504,10 +507,10 @@ them as estimates.
      - ``top-route-6``
    * - static drop at the top, with each SRAM taken as 4 mW
      - 1.80% on VDD, 1.50% on VSS
-     - ``top-route-15``
+     - ``top-route-17``
    * - total power on the workload at TT
-     - 305 mW
-     - ``top-route-15``
+     - 306.5 mW
+     - ``top-route-17``
 
 Because the banks have no layout in the kit, the top's GDS holds them as
 empty cells. You must place the real macro layout in your chip's GDS, and the
@@ -516,7 +519,7 @@ DRC and LVS of the banks themselves rest with you.
 Open items
 ----------
 
-These were open after run ``top-route-15``. The first two are listed in
+These were open after run ``top-route-17``. The first is listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -525,40 +528,44 @@ These were open after run ``top-route-15``. The first two are listed in
    * - item
      - figure
      - run
-   * - the top's slack in sign-off. The sign-off's extraction rules hold one
-       width a layer (0.032 um on M6), and it gives the clock distribution's
-       0.16 um wires the resistance and capacitance of minimum-width wires
-       (2,540 ohm and 25 fF on the 193 um trunk stage, against 678 ohm and
-       41 fF from the layout's extraction; minimum-width nets agree within
-       1%). It therefore times the tile clock pins about 70 ps late at SS
-       and 80 ps late at FF. Flat timing on the layout's extraction stands in
-       and passes. If your timer extracts the wide wires the same way, expect
-       these misses at the tile pins.
-     - hold -12.6 ps at FF into the tiles (154 endpoints), setup -8.7 ps
-       at SS out of them (2 endpoints); flat timing +12.2 ps and +12.2 ps
-     - ``top-route-15``
    * - global route overflow. Detailed routing closes with no marker.
-     - 5 gcell edges over at the top, at the mouths of the third and
-       fourth bank pairs, none at the tile, none short of tracks
-     - ``top-grt-2`` to ``top-grt-6``, ``top-route-15``
+     - 7 gcell edges over at the top, in the lower half of the spine
+       beside and between the bank pairs, none at the tile, none short of
+       tracks
+     - ``top-grt-2`` to ``top-grt-6``, ``top-route-16``, ``top-route-17``
    * - mutation survivor 25 (see *Verification*, section
        Mutation survivors), which changes no port and which the sign-off's
        testbench cannot see; the project's bank arbitration check catches
        it in every run
      - 1 of the 6 survivors of the sign-off's mutant check
      - ``top-route-6``; ``make arbitration-check-broken`` in
-       ``top-route-15``
+       ``top-route-17``
    * - the tile's own clock tree is the stock builder's with a buffer list; a
        planned tree was tried and left the skew inside a tile worse
-     - 228.3 ps of insertion of the 230 ps budget, 22.0 ps of late spread
+     - 227.9 ps of insertion of the 230 ps budget, 22.0 ps of late spread
        at SS
-     - ``top-route-15``
+     - ``top-route-17``
    * - the flow's input hold margin of 30 ps. It stands in for the sign-off's
        extraction of the wide clock wires, which moves the reference register
        of the port budgets later at FF than the layout's extraction does
      - without the margin, input hold -8.1 ps at FF in sign-off where the
        layout's extraction reads +9.4 ps
      - ``top-route-7``
+   * - the sign-off's extraction of the wide clock wires. Its rules hold one
+       width a layer (0.032 um on M6), and it gives the distribution's
+       0.16 um wires the resistance and capacitance of minimum-width wires
+       (2,540 ohm and 25 fF on the 193 um trunk stage, against 678 ohm and
+       41 fF from the layout's extraction; minimum-width nets agree within
+       1%). It therefore clocks the tile pins about 70 ps late at SS and
+       80 ps late at FF. The layout flow keeps 30 ps of margin on hold into
+       the tiles and setup out of them against it, and flat timing covers
+       setup into the tiles and hold out of them, where that extraction reads
+       too well. If your timer extracts the wide wires the same way, expect
+       the tile interface to read about 30 ps worse than flat timing.
+     - without the margin, hold -12.6 ps at FF into the tiles and setup
+       -8.7 ps at SS out of them in sign-off, against +18.5 ps and +18.5 ps
+       on the layout's extraction; with it, sign-off +2.5 ps and +1.7 ps
+     - ``top-route-15``, ``top-route-16``, ``top-route-17``
 
 Some checks were not run on the delivered layouts. The sign-off lists the
 antenna check as not applicable at both levels. Its drc check reads a sample

@@ -516,8 +516,17 @@ the crossbar's buses, the wide wires went round the banks on M2 to M5 and were
 cut into narrow pieces, the tile pins came 120 ps later and 60 ps apart, and
 the register trees came 100 to 170 ps later than they were built. Routed
 alone first and then left free, an H-tree branch was still moved by the last
-pass onto narrow jogs, 11 ps later at SS (run ``top-grt-6``), so the trunk and
-the branches are held through that pass and freed for a final one.
+pass onto narrow jogs, 11 ps later at SS (run ``top-grt-6``), so the whole
+distribution, the tap stubs too, is held through that pass and freed for a
+final one. A free stub was moved onto an M5 jog beside a tile pin field, and
+the slew at its two tile pins rose from 33 to 40 ps at SS (run
+``top-route-16``).
+
+The router lands a stub's wide wire on the tile pin with a short narrow end,
+which breaks the rule on the least overlap of one net's shapes, and only the
+final pass mends the landing. To leave it room, a keep-out of 1.2 x 1.0 um on
+M6 and M7 stands over each tile clock pin's approach from the register trees'
+pass until the final one, and other nets route round it.
 
 Each clock gate of the spine is moved to the middle of its registers before the
 tree builder runs, because placement leaves some of them near their enable
@@ -602,6 +611,24 @@ port paths must stay within 30 ps of that mean. About 10% of the arrival, some
 50 ps at SS, goes to clock variation between the reference and a port
 register, since the two share only the trunk. The budgets are listed in *Integration notes
 for Bishkek-Dslash*, section Port budgets.
+
+Tile interface margin
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow times hold into the tiles and setup out of them with 30 ps
+more uncertainty than sign-off does (8 + 30 ps of hold at the tile clock pins,
+30 + 30 ps of setup at the crossbar's result-word registers). The register
+trees leave the distribution at the spine's center, so the H-tree, the taps
+and the stubs lie on the unshared part of every path between the spine and a
+tile. The sign-off's extraction takes those wide wires at the resistance of
+minimum-width ones and clocks the tile pins later against the top's registers
+than the layout's extraction does. On the layouts of run ``top-route-15`` it
+read hold 19 to 60 ps lower at the 3,040 tile input pins and setup up to
+27 ps lower out of the tiles. A floor of 40 ps of hold on the layout's
+extraction would have left no tile pin missing in sign-off, and the flow's
+repair keeps 8 ps beyond the uncertainty, 46 ps in all. The other two
+directions, setup into the tiles and hold out of them, read better in
+sign-off than on the layout's extraction, and flat timing covers them.
 
 Clock gating
 ------------
