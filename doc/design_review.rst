@@ -128,8 +128,8 @@ Review of the plan
      - serious
      - The split is 0.5% in the tile and 2.5% at the top. The bumps are 16 um
        pads on a 50 um grid for each rail, feeding the M9 straps at several
-       points. The banks are spread in pairs over four columns under wider M8
-       and M9 straps.
+       points. The banks are spread in pairs over four columns under M9
+       straps of twice the width.
      - sign-off check ir at each level with the pad sources and the SRAMs at
        4 mW (see Layout runs)
    * - DR-12

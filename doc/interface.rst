@@ -28,7 +28,10 @@ Ports of dslash_top
 -------------------
 
 All three streams are AXI4-Stream. A transfer takes place in a cycle in which
-both ``tvalid`` and ``tready`` are 1 at the rising edge of ``clk``.
+both ``tvalid`` and ``tready`` are 1 at the rising edge of ``clk``. "N cycles
+after X" means that the earliest transfer is at the N-th rising edge of ``clk``
+after the edge at which X was transferred. The latencies that this document
+gives in cycles are the same at 12 and at 16 tiles.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +117,8 @@ packet is its only setting, and it holds for one run.
 Configuration packet
 --------------------
 
-A beat with ``op_tuser`` = 1 is a configuration packet. Its fields:
+A beat with ``op_tuser`` = 1 is a configuration packet. The ``op_tlast`` of a
+packet beat is ignored. Its fields:
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +153,13 @@ A packet is also refused when the slice holds more than 128 sites
 are in use (see Bank capacity). The largest legal lattices therefore have a
 slice of 128 sites (4x4x8, 2x8x8, 2x4x16 and their permutations) and ``nt`` = 16.
 
-A legal packet starts a run. A refused packet starts no run: the engine sends
-one result beat at once with ``res_tuser`` = 1, ``res_tlast`` = 1 and
-``res_tdata`` = 0, and is idle again once that beat has been sent. You must then send no operand or spinor
-beats for the refused run.
+A legal packet starts a run. No operand or spinor beat is taken while it is
+decoded: the first beats of the run are taken 18 cycles after the packet at the
+earliest, and this gap counts in the rate of a whole run. A refused packet
+starts no run: the engine offers one result beat 6 cycles after the packet, with
+``res_tuser`` = 1, ``res_tlast`` = 1 and ``res_tdata`` = 0, and is idle again
+once that beat has been sent. You must then send no operand or spinor beats for
+the refused run.
 
 Lattice and site order
 ----------------------
@@ -385,18 +392,27 @@ may produce. A gap on either input stream, or ``res_tready`` held at 0, stops
 the whole schedule at one step, and it goes on from there. Results are the same
 for any pattern of gaps and back-pressure.
 
+The engine holds at most five result beats (ten words) that you have not taken
+and two beats of each input, so one input stream can run at most two beats
+ahead of the other. You must serve all three streams at once: a host that sends
+one input stream before the other, or all its input before it reads results,
+stops the engine. A sink that is ready in only some cycles slows it.
+
 Configuration and runs
 ----------------------
 
-While idle, the engine takes the next operand beat. A beat with ``op_tuser`` =
-1 is a packet. A beat with ``op_tuser`` = 0 is dropped. ``spin_tready`` is 0
-while no run is active, so spinor beats wait for their run.
+While idle, ``op_tready`` is 1 and the engine takes the next operand beat. A
+beat with ``op_tuser`` = 1 is a packet. A beat with ``op_tuser`` = 0 is
+dropped. ``spin_tready`` is 0 while no run is active, so spinor beats wait for
+their run.
 
 During a run the engine takes exactly ``steps`` operand beats, whatever their
 ``op_tuser``. The next beat, normally the packet of the next run, waits with
-``op_tready`` = 0 until the run has drained, and is then taken. A packet sent
-early therefore never blocks the run that is in progress: it is used as an
-operand beat, the run goes on, and ``res_tuser`` reports it.
+``op_tready`` = 0 until the run has drained, and is then taken: ``op_tready``
+is 1 again 5 cycles after the ``res_tlast`` transfer, as it is after the result
+beat of a refused packet. A packet sent early therefore never blocks the run
+that is in progress: it is used as an operand beat, the run goes on, and
+``res_tuser`` reports it.
 
 Banks
 -----
@@ -417,7 +433,8 @@ keeps a written flag and a count of readers still to come:
   bank at steps 155 to 160. The written flag is set after the last word, and
   the count is set to 8.
 * A read is granted only for a written slot. The count falls by one when the
-  sixth word of a neighbor has been read, and the slot is free at 0.
+  sixth word of a neighbor has been read, and the slot is free at 0, when its
+  written flag clears. A run start clears every flag and count.
 * A write into a slot whose count is not 0 is a scheduling fault.
 
 Each step a bank makes at most one access. A write always takes its bank.

@@ -284,8 +284,11 @@ each slot:
      - set
      - set to 8
    * - a reader has read the sixth word
-     - unchanged
+     - cleared at 0
      - minus 1, slot free at 0
+   * - a run starts, or reset
+     - cleared
+     - 0
    * - write into a slot whose count is not 0
      - scheduling fault
      - scheduling fault
@@ -722,8 +725,9 @@ Power and layers
 The drops of the two levels add, and the 3% allowed for each rail is shared as
 the table gives. The top takes the larger share because its mesh feeds the
 whole die and the SRAMs. For the drop analysis each SRAM is taken as 4 mW,
-which puts 32 mW on about 5,600 um2, about 5.7 W/mm2 under the macros. The M8
-and M9 straps are widened over the bank pairs.
+which puts 32 mW on about 5,600 um2, about 5.7 W/mm2 under the macros. The M9
+straps are twice as wide over the bank pairs. The M8 straps are 1.6 um wide at
+a 5.4 um pitch over the whole die, as they stand too close for wider ones.
 
 The bumps are taken as 16 um pads on a 50 um grid for each rail, with the two
 rails offset by 25 um in x and y. Each pad feeds the M9 straps under it at
